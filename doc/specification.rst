@@ -1,0 +1,585 @@
+Kinneret-EFT specification
+==========================
+
+Kinneret-EFT tracks features in the event stream of a stacked event sensor.
+Events enter on the west edge at up to one 64-bit word per core clock and wait
+in a 256-entry elastic buffer. The match stage compares each event with the
+patch of every active track and dispatches it to the lanes that own a matching
+track. A lane reads the three time-surface rows around the event, writes the
+new timestamp back and accumulates the weighted normal-equation terms of the
+local plane fit. When a track has collected a batch, the shared solver runs one
+fixed-point Gauss-Newton step on it, updates flow and position in the track
+record and sends a 128-bit track update out on the east edge. The track manager
+retires, re-seeds and splits tracks.
+
+The block is one flat sign-off level, ``kinneret_eft``, which is also the top
+module. Its sizing parameter is ``LANES`` (2 to 5). Each lane owns 16 track
+slots, so the block has ``16 * LANES`` slots, numbered lane by lane
+(slot ``t`` is local track ``t mod 16`` of lane ``t div 16``).
+
+This document is the reference for the RTL, the reference model in
+``model/`` and the testbench. Every rule here is exact: the model and the RTL
+must agree bit for bit on every update word.
+
+Sizes and rates
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - LANES = 4
+     - Rule
+   * - Track slots
+     - 64
+     - 16 per lane
+   * - Time-surface banks (fakeram7_64x256)
+     - 16
+     - 4 per lane, 16 tracks x 16 rows of 16 pixels x 16 bits
+   * - Event buffer macros (fakeregfile_128x64)
+     - 2
+     - 256 entries x 64 bits
+   * - Track record macros (fakeregfile_128x64)
+     - 4
+     - 128 records x 256 bits, record ``t`` for slot ``t``
+   * - Event input rate
+     - 1 per cycle
+     - event buffer and match stage never add a bubble
+   * - Lane rate
+     - 1 job per 2 cycles
+     - an event that hits k tracks of one lane holds that lane for 2k cycles
+   * - Solver rate
+     - 1 item per 4 cycles
+     - batches and commands, round-robin
+
+At the heaviest load every event hits one track in every lane, so the input
+settles at one event every two cycles. An event that hits k tracks of one lane
+costs that lane 2k cycles, so the sustained input rate is one event per 2k
+cycles while that lane is the busiest.
+
+Event and time formats
+----------------------
+
+.. list-table:: Event word (``evt_data``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0
+     - ``ts``, timestamp in sensor time units, modulo 2^32
+   * - 43:32
+     - ``x``, column, 0 to 4095
+   * - 55:44
+     - ``y``, row, 0 to 4095
+   * - 56
+     - ``pol``, polarity (1 = brightness increase)
+   * - 63:57
+     - reserved, not read
+
+Events are expected in non-decreasing timestamp order modulo 2^32. The
+``newest`` timestamp is that of the last event accepted by the match stage.
+All time differences are taken modulo 2^32 as unsigned numbers.
+
+Events are filtered by polarity at the match stage (``CTRL.POL``): 0 or 3
+keep both, 1 keeps ``pol = 1`` only, 2 keeps ``pol = 0`` only. A filtered
+event still counts as accepted: it moves ``newest``, the sweep and the scan.
+
+Time surfaces
+-------------
+
+Each pixel holds ``ts[15:0]`` of the last event written to it. The age of a
+pixel ``p`` is ``(ts[15:0] - p) mod 2^16`` against the event being processed.
+A pixel is *fresh* when it lies inside the patch (row and column 0 to 15), its
+row-valid bit is set and its age is below the window ``W`` (``WINDOW.AGE``,
+1 to 32767; 0 reads as 1).
+
+Row ``r`` of local track ``k`` is held in bank ``r mod 4`` at address
+``4k + r div 4``. Word bits ``16c+15:16c`` hold column ``c``.
+
+Each row has two flags in flops: ``valid`` and ``recent``. A write-back sets
+both. A clear token resets both for all 16 rows of its track.
+
+Wrap rule. A 16-bit pixel can alias as fresh once it is 65,536 units old.
+Two measures keep every readable pixel younger than 49,152 units:
+
+- *Sweep.* When ``newest[31:13]`` advances by exactly one, every row with
+  ``recent = 0`` loses ``valid`` and then every ``recent`` is cleared. When
+  it advances by two or more (modulo 2^19), every ``valid`` and ``recent`` is
+  cleared. A row is therefore invalid at most 16,384 units after its last
+  write. The sweep is ordered before the event that triggers it.
+- *Scrub.* A write-back replaces every pixel of the row whose age is ``W`` or
+  more (and every pixel of a row that was not valid) with
+  ``(ts[15:0] - 32768) mod 2^16``, which is stale for every window.
+
+A row read as not valid holds no fresh pixel. A write-back of such a row
+writes the new pixel and the scrub value everywhere else.
+
+Lane job
+--------
+
+The match stage gives each lane, in event order, entries that hold an event,
+a 16-bit hit mask, a 16-bit close mask and a 2-bit sweep code, or a clear
+token. For each set bit of the hit mask, lowest first, the lane runs one job
+for that local track ``k`` with ``u = x - ox[k]`` and ``v = y - oy[k]`` (0 to
+15). After the jobs of an entry, the tracks in its close mask close their
+batches, after the terms of every earlier job have been added.
+
+Neighbours: ``L = (u-1, v)``, ``R = (u+1, v)``, ``D = (u, v-1)``,
+``U = (u, v+1)``, each with its age ``aL, aR, aD, aU`` and freshness
+``fL, fR, fD, fU``. The pixel ``(u, v)`` itself is overwritten and not read.
+A job sees every write-back of earlier jobs.
+
+Raw gradient, as signed numbers (``>>>`` is an arithmetic shift, flooring):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fresh
+     - ``gx_raw``
+     - x axis
+   * - L and R
+     - ``(aL - aR) >>> 1``
+     - central
+   * - R only
+     - ``-aR``
+     - one-sided
+   * - L only
+     - ``aL``
+     - one-sided
+   * - neither
+     - 0
+     - invalid
+
+``gy_raw`` follows the same table with ``D`` in place of ``L`` and ``U`` in
+place of ``R``. Then ``gx = sat127(gx_raw >>> WINDOW.SHIFT)``, where ``sat127``
+clamps to -127 to 127, and likewise ``gy``.
+
+Weight ``w``: 0 when either axis is invalid, 2 when both axes are central,
+1 otherwise.
+
+Terms added to the track's open batch:
+
+.. list-table:: Batch sums (widths hold 64 events)
+   :header-rows: 1
+
+   * - Sum
+     - Term
+     - Width
+   * - ``Sxx``, ``Syy``
+     - ``w*gx*gx``, ``w*gy*gy``
+     - 21 unsigned
+   * - ``Sxy``
+     - ``w*gx*gy``
+     - 22 signed
+   * - ``Sx``, ``Sy``
+     - ``w*gx``, ``w*gy``
+     - 16 signed
+   * - ``Sw``
+     - ``w``
+     - 8 unsigned
+   * - ``N``
+     - 1
+     - 7 unsigned, 1 to 64
+   * - ``Su``, ``Sv``
+     - ``u``, ``v``
+     - 10 unsigned
+   * - ``Tlast``
+     - ``ts`` (replaced, not added)
+     - 32
+
+The write-back stores ``ts[15:0]`` at ``(u, v)``, scrubs the rest of row
+``v`` and sets the row's ``valid`` and ``recent`` flags.
+
+Batches
+-------
+
+The match stage decides where every batch ends. Per slot it keeps ``cnt``
+(events in the open batch), ``first`` (timestamp of its first event) and
+``last`` (timestamp of the slot's last event, or of its activation).
+
+For each accepted event, in this order:
+
+1. If ``newest[31:13]`` moved, the sweep code goes to every lane.
+2. For each active slot ``t`` hit by the event (patch test
+   ``0 <= x - ox[t] <= 15`` and ``0 <= y - oy[t] <= 15``): if ``cnt[t] = 0``
+   then ``first[t] = ts``; ``cnt[t]`` increments and ``last[t] = ts``. When
+   ``cnt[t]`` reaches ``BATCH.SIZE`` the batch closes and ``cnt[t] = 0``.
+3. Scan: slot ``s = i mod (16*LANES)``, where ``i`` counts accepted events
+   since reset. If ``cnt[s] > 0``, ``BATCH.AGE`` is not 0 and
+   ``newest - first[s] >= BATCH.AGE``, its batch closes and ``cnt[s] = 0``.
+   If slot ``s`` is active, not already reported, ``TIMEOUT`` is not 0 and
+   ``newest - last[s] >= TIMEOUT``, it is reported to the track manager for
+   retirement by inactivity.
+
+``BATCH.SIZE`` is clamped to 16 to 64. A batch is capped at 64 events.
+After reset ``newest``, the previous ``newest`` and the scan index ``i`` are 0.
+
+A lane hands a closed batch to the solver through one hand-off register. When
+a batch closes while that register is still full, the lane holds until the
+solver takes it; its dispatch queue fills and back-pressure reaches
+``evt_ready``. With the output stalled, batches grow to their cap; ``evt_ready``
+falls once the update FIFO (8 words), the solver pipeline, every lane's
+hand-off register and dispatch queue and the event buffer are full. That takes
+at least 256 events after the stall starts.
+
+Track records and the solver
+----------------------------
+
+.. list-table:: Track record (256 bits, four macros of 64 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 21:0
+     - ``Sxx`` merged, unsigned
+   * - 43:22
+     - ``Syy`` merged, unsigned
+   * - 66:44
+     - ``Sxy`` merged, signed
+   * - 83:67
+     - ``Sx`` merged, signed
+   * - 100:84
+     - ``Sy`` merged, signed
+   * - 109:101
+     - ``Sw`` merged, unsigned
+   * - 125:110
+     - ``px``, unsigned 12.4 pixels
+   * - 141:126
+     - ``py``, unsigned 12.4 pixels
+   * - 157:142
+     - ``vx``, signed Q2.14 pixels per (time unit x 2^SHIFT)
+   * - 173:158
+     - ``vy``, signed Q2.14
+   * - 185:174
+     - ``res``, residual, unsigned Q0.12
+   * - 187:186
+     - ``gen``, generation
+   * - 199:188
+     - ``ox``, patch origin column
+   * - 211:200
+     - ``oy``, patch origin row
+   * - 243:212
+     - ``Tlast``
+   * - 244
+     - ``active``
+   * - 255:245
+     - zero
+
+Batch step, for a batch ``B`` of slot ``t`` with record ``R``:
+
+1. If ``B.gen != R.gen`` or ``R.active = 0`` the batch is dropped: no word,
+   no record change.
+2. Merge: each of ``Sxx, Syy, Sxy, Sx, Sy, Sw`` becomes
+   ``(R.S >>> 1) + B.S`` (arithmetic shift for signed sums).
+3. Solve on the merged sums:
+   ``det = Sxx*Syy - Sxy*Sxy``, ``nx = Syy*Sx - Sxy*Sy``,
+   ``ny = Sxx*Sy - Sxy*Sx``.
+   If ``det <= 0`` the step is singular: ``vx``, ``vy`` and ``res`` keep the
+   record's values and no retire or split is decided.
+   Otherwise let ``s = max(0, bitlen(det) - 24)``, ``d = det >> s``,
+   ``vx = sat(trunc((nx >>> s) * 2^14 / d))`` and likewise ``vy``, where
+   ``trunc`` rounds toward zero and ``sat`` clamps to -32767 to 32767. Then
+   ``dot = vx*Sx + vy*Sy`` and
+   ``res = min(4095, floor(max(0, Sw*2^14 - dot) / (4*Sw)))``; with ``Sw = 0``,
+   ``res = 4095``.
+4. Position from the batch's own centroid:
+   ``px = 16*R.ox + ((B.Su * Q[B.N]) >> 12)``, where
+   ``Q[n] = floor(65536 / n)``, and likewise ``py`` with ``Sv`` and ``oy``.
+5. Decision (not when singular): ``res >= RESID.RETIRE`` retires the track
+   (reason residual). Otherwise ``res >= RESID.SPLIT`` asks the track manager
+   for a split. A threshold of 0 disables its decision.
+6. Re-base (not on retirement): when ``|px - (16*ox + 128)| > 32`` or
+   ``|py - (16*oy + 128)| > 32``, the origin moves to
+   ``ox = clamp(((px + 8) >> 4) - 8, 0, 4080)`` and
+   ``oy = clamp(((py + 8) >> 4) - 8, 0, 4080)``, and ``gen`` increments.
+7. The record is written with the merged sums, ``px, py, vx, vy, res``,
+   ``Tlast = B.Tlast`` and any new origin and generation, and one word goes
+   out: UPDATE, or RETIRE on retirement (then ``active = 0`` and ``gen``
+   increments).
+
+Commands from the track manager:
+
+- SEED and SPLIT (slot, ``ox``, ``oy``, parent): the record becomes zero sums,
+  ``px = 16*ox + 128``, ``py = 16*oy + 128``, zero flow and residual,
+  ``gen = R.gen + 1``, ``Tlast = 0``, ``active = 1``. The word is SEED, or
+  SPLIT with the parent slot in the residual field.
+- RETIRE (slot, reason inactivity or host): if ``R.active``, the record gets
+  ``active = 0`` and ``gen = R.gen + 1`` and a RETIRE word goes out with the
+  record's position, flow, residual and ``Tlast``. A retire of an inactive
+  slot changes nothing and sends nothing.
+
+Every record change that moves ``active``, ``gen`` or the origin is also
+written to the slot's *pending change* at the match stage: one entry per slot,
+always writable, a newer change replacing an older one. The match stage
+applies pending changes between two events (lowest slot first, ahead of the
+next event) and puts a clear token for the slot into the owning lane's
+dispatch queue. The solver therefore never waits for a dispatch queue. A
+clear token empties the slot's accumulator, drops its batch if it waits in
+the hand-off register, clears its row flags and loads its origin and
+generation in the lane. At the match stage it also sets ``cnt = 0`` and
+``last = newest``.
+
+The solver stalls an item whose slot is still inside its pipeline and
+accepts an item only when the update FIFO has room for every word that the
+items in flight may send, so its pipeline never stalls.
+
+Because pending changes follow solver completion, the event at which a
+re-base, seed or retirement takes effect depends on the solver's latency.
+Events dispatched with the old generation are dropped by the generation
+check.
+
+Track update word
+-----------------
+
+.. list-table:: ``upd_data``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0
+     - ``Tlast`` (0 for SEED and SPLIT)
+   * - 47:32
+     - ``px``
+   * - 63:48
+     - ``py``
+   * - 79:64
+     - ``vx``
+   * - 95:80
+     - ``vy``
+   * - 107:96
+     - ``res``; parent slot for SPLIT
+   * - 113:108
+     - batch ``N - 1`` for UPDATE and RETIRE by residual, else 0
+   * - 115:114
+     - ``gen`` after the step
+   * - 122:116
+     - slot
+   * - 124:123
+     - retire reason: 0 residual, 1 inactivity, 2 host; 0 for other kinds
+   * - 125
+     - zero
+   * - 127:126
+     - kind: 0 UPDATE, 1 SEED, 2 RETIRE, 3 SPLIT
+
+For one slot, words leave in the order of the solver's steps. Words of
+different slots may interleave in any order.
+
+Track manager
+-------------
+
+The track manager keeps a state per slot (free or active), takes seeds from
+the seed queue, and sends SEED, SPLIT and RETIRE commands to the solver.
+
+- Seed: the head of the seed queue gives a centre ``(cx, cy)``; the origin is
+  ``(clamp(cx - 8, 0, 4080), clamp(cy - 8, 0, 4080))``. The slot is the lowest
+  free slot of the lowest lane that has a free slot and no active track whose
+  patch overlaps the new one (both ``|dox| < 16`` and ``|doy| < 16``); if
+  every lane with a free slot holds an overlapping track, the lowest free slot
+  of the lowest lane with one. With no free slot the seed waits at the head
+  of the queue.
+- Split: the child gets the parent's origin and the same slot choice, with the
+  parent's own lane excluded unless it is the only one with a free slot. With
+  no free slot the split is dropped.
+- Retire: requests by inactivity (from the match stage), by the host (the
+  ``RETIRE`` register) and the end of the solver's RETIRE set the slot free.
+  A slot is free again only once the solver has executed its retirement.
+
+Commands leave in this priority: host retire, inactivity retire, split, seed.
+
+Configuration and status registers
+----------------------------------
+
+AHB-Lite, 32-bit, word addresses in ``haddr[11:0]``. Other sizes than a word
+and unmapped addresses read 0 and ignore writes with OKAY.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields (reset value)
+   * - 0x000
+     - ID
+     - RO
+     - 0x4546_5400 + LANES
+   * - 0x004
+     - CTRL
+     - RW
+     - [1:0] POL (0)
+   * - 0x008
+     - BATCH
+     - RW
+     - [6:0] SIZE (16); [31:8] AGE (0, off)
+   * - 0x00C
+     - WINDOW
+     - RW
+     - [14:0] AGE (4096); [18:16] SHIFT (4)
+   * - 0x010
+     - TIMEOUT
+     - RW
+     - [31:0] inactivity time (0, off)
+   * - 0x014
+     - RESID
+     - RW
+     - [11:0] SPLIT (0, off); [27:16] RETIRE (0, off)
+   * - 0x020
+     - SEED
+     - WO
+     - [11:0] cx; [27:16] cy; pushes the seed queue (8 entries)
+   * - 0x024
+     - RETIRE
+     - WO
+     - [6:0] slot; asks for a host retirement
+   * - 0x028
+     - STATUS
+     - RO
+     - [6:0] active slots; [16:8] event buffer level; [20:17] seed queue level;
+       [24] configuration loaded; [25] memory BIST active
+   * - 0x02C
+     - ACTIVE0
+     - RO
+     - active mask, slots 31:0
+   * - 0x030
+     - ACTIVE1
+     - RO
+     - active mask, slots 63:32 (and 79:64 at 0x034 when LANES = 5)
+
+Configuration registers live in the hclk domain and are copied to the core
+through a handshake. The copy is sent after every write and again every time
+the crossing leaves reset. ``evt_ready`` stays low after a core reset until
+the first copy has arrived (STATUS bit 24).
+
+Status registers read snapshots that the core sends to the hclk domain
+through a second handshake, one snapshot after another. A snapshot is at most
+about 12 hclk cycles old.
+
+ERROR responses (two cycles, as AHB-Lite requires) are given to any access of
+SEED, RETIRE, STATUS and ACTIVE* while the core is in reset (``core_rst_n``
+low, its synchronizer, or memory BIST running), and to a SEED write while the
+queue is full. A RETIRE write waits (``hreadyout`` low) while the previous
+host retirement has not yet reached the core. Configuration writes always
+complete with OKAY.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - core_clk
+     - 0.833 ns
+     - event path, lanes, solver, track manager, update output, BIST
+   * - hclk
+     - 3.333 ns, asynchronous
+     - AHB slave and its register file
+   * - tck
+     - 5.0 ns, asynchronous
+     - TAP in every mode; every scan flop in shift
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+     - Minimum length
+   * - core_rst_n
+     - asynchronous at the pin, two-flop synchronizer, then synchronous reset
+       of every core_clk flop and of the core side of every crossing; also
+       synchronized into hclk, where it resets the hclk side of every
+       crossing
+     - 4 core_clk and 4 hclk rising edges
+   * - hresetn
+     - synchronous reset of the hclk domain, including the register file;
+       also synchronized into core_clk, where it resets the core side of every
+       crossing
+     - 1 hclk edge (as AMBA), 4 core_clk edges for the crossings
+   * - trst_n
+     - asynchronous reset of the TAP; clears the BIST request
+     - any
+
+A reset of one domain alone clears both sides of every crossing: the seed
+queue empties, pending handshakes are dropped and the configuration copy is
+sent again. After ``hresetn`` alone the register file returns to its reset
+values, and these values are sent to the core. After ``core_rst_n`` alone the
+register file keeps its values and sends them again. While the core is in
+reset every track is lost, ``evt_ready`` and ``upd_valid`` are low and the
+accesses listed above end in ERROR. With ``test_mode`` high both functional
+resets are held inactive.
+
+Memory BIST
+-----------
+
+The TAP instruction MBIST_RUN holds a one-bit request register. The request
+is a level, synchronized into core_clk. The core starts a run on each rising
+edge of the synchronized request that it sees after its own reset has ended;
+a request that is already high at reset release starts nothing. A TAP reset
+clears the request, which starts nothing.
+
+During a run the BIST select register is high: the functional logic is held
+in reset, ``evt_ready`` is low, the macro wrappers take their inputs from the
+BIST controller and every clock gate on a macro's branch is open. The run is
+March C- on all 22 macros at once:
+``up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)``, with
+all-zero and all-one words. Each wrapper compares its own addresses only (64
+for a bank, 128 for a register file). The status is ``done`` (cleared at
+start) and one sticky fail bit per macro, read through MBIST_STATUS. A core
+reset during a run ends it with ``done`` low.
+
+Macro numbering in the fail vector: bits 15:0 banks (lane ``l``, bank ``b``
+at ``4l + b``), bits 17:16 event buffer, bits 21:18 record macros
+(record bits ``64m+63:64m`` at ``18 + m``).
+
+.. list-table:: TAP instructions (4-bit IR)
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Data register
+   * - 0001
+     - IDCODE
+     - 32 bits, 0x0EF7_0001 (version 0, part 0xEF70, manufacturer code left 0
+       for chip integration)
+   * - 1000
+     - MBIST_RUN
+     - 1 bit, the BIST request
+   * - 1001
+     - MBIST_STATUS
+     - 23 bits read-only: [0] done, [22:1] fail bits
+   * - 1111
+     - BYPASS
+     - 1 bit
+
+Other codes select BYPASS. After a TAP reset the IR holds IDCODE.
+``tdo`` changes on the falling edge of ``tck``; ``tdo_en`` is high in
+Shift-IR and Shift-DR.
+
+Scan
+----
+
+Scan ports stand in the RTL: ``scan_out`` is driven low and ``scan_in`` and
+``scan_en`` only reach the clock muxes until the chains are stitched in the
+layout. Every core flop is a scan flop after the swap. The TAP is not scanned.
+
+Every scan flop is clocked from one of four root muxes: group roots G0, G1
+and G2 and the hclk root. With ``test_mode`` low they pass core_clk or hclk.
+With ``test_mode`` high they pass tck; while ``scan_en`` is also high G1 and
+G0 take it through stagger delays, so that G2 fires first and G1 and G0
+follow, each at least 200 ps later at every corner. The hclk root takes G0's
+branch in test mode.
+
+.. list-table:: Shift groups
+   :header-rows: 1
+
+   * - Group
+     - Units
+   * - G0
+     - event buffer, match stage, reset synchronizers, lane 0; the AHB slave
+       on the hclk root
+   * - G1
+     - lanes 1 and 2, memory BIST controller
+   * - G2
+     - lane 3 (and lane 4 at LANES = 5), solver, track manager, update output
