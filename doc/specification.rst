@@ -435,7 +435,7 @@ and unmapped addresses read 0 and ignore writes with OKAY.
      - STATUS
      - RO
      - [6:0] active slots; [16:8] event buffer level; [20:17] seed queue level;
-       [24] configuration loaded; [25] memory BIST active
+       [24] configuration loaded
    * - 0x02C
      - ACTIVE0
      - RO
@@ -443,7 +443,11 @@ and unmapped addresses read 0 and ignore writes with OKAY.
    * - 0x030
      - ACTIVE1
      - RO
-     - active mask, slots 63:32 (and 79:64 at 0x034 when LANES = 5)
+     - active mask, slots 63:32
+   * - 0x034
+     - ACTIVE2
+     - RO
+     - active mask, slots 79:64 (mapped only when LANES = 5)
 
 Configuration registers live in the hclk domain and are copied to the core
 through a handshake. The copy is sent after every write and again every time
@@ -500,6 +504,14 @@ Clocks, resets and modes
    * - trst_n
      - asynchronous reset of the TAP; clears the BIST request
      - any
+
+The crossings leave reset through a four-phase handshake: either reset holds
+the core side, which raises a request; the hclk side resets its own side and
+acknowledges; the core side is released only after an acknowledgement of a
+request raised during this reset. Accesses that need the core therefore end in
+ERROR for about 7 hclk cycles after a one-cycle ``hresetn`` and for about 4 hclk
+cycles after the core reset ends. ``cfg_loaded`` (STATUS bit 24) also falls
+after ``hresetn`` alone, until the reset values have arrived.
 
 A reset of one domain alone clears both sides of every crossing: the seed
 queue empties, pending handshakes are dropped and the configuration copy is

@@ -1,0 +1,178 @@
+Kinneret-EFT design review
+==========================
+
+The plan was reviewed before design work by reviewers outside the design,
+who worked concrete cases through it. A second set of cases came from a later
+reading of the plan and the requirements. Each row gives the failing case, its
+severity, the fix or the reason for none, and the test or run that covers it.
+Bench runs are named by their plusargs (``test=retire``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Tracks that stop receiving events keep their slots for ever, and host
+       seeds wait for good.
+     - serious
+     - Batches also close on age; an inactivity timeout retires and reports the
+       track; the host can retire a track.
+     - ``test=retire`` (64 seeds, events to 32 only, 32 inactivity retire words,
+       32 new seeds accepted)
+   * - R2
+     - A batch closed just before a retirement produces an update after the
+       retire word; a re-seeded slot keeps the old accumulator.
+     - serious
+     - Generation bumped at every seed, re-base and retirement; clear tokens
+       empty the accumulator and drop a waiting batch.
+     - ``test=retire`` (retire with a batch waiting, re-seed with a partial
+       accumulator, compared with the model)
+   * - R3
+     - An output stall lets an open batch grow past its widths.
+     - serious
+     - Batches capped at 64 events; a lane with a full batch and a busy hand-off
+       holds, and back-pressure reaches ``evt_ready``.
+     - ``test=stall`` (10,000 cycles of stall, every lane saturated, model
+       compare after release)
+   * - R4
+     - A reset of one domain corrupts the seed queue and the handshakes, and
+       seeds are accepted while the core is in reset.
+     - serious
+     - Each reset clears both sides of every crossing; core accesses end in
+       ERROR during core reset; minimum reset lengths cover both synchronizers.
+     - ``test=resets``, ``test=ahb``
+   * - R5
+     - The AHB slave loses the first transfers after ``hresetn`` rises.
+     - serious
+     - ``hresetn`` is the hclk domain's synchronous reset with no synchronizer,
+       timed as an AHB input.
+     - ``test=ahb`` (transfers at the first three edges, reset in a wait state)
+   * - R6
+     - Memory BIST can report a pass it never ran, can be stopped by closed
+       clock gates, and can start by itself.
+     - serious
+     - Status is done plus a fail bit per macro, done cleared at start; BIST
+       select opens the gates on macro branches; the start is a synchronized
+       level request with a rising-edge rule; ``trst_n`` resets the TAP.
+     - ``test=mbist``, ``test=mbist_fault`` (two runs), the four-state reset
+       run
+   * - R7
+     - In shift the hclk root belongs to no group.
+     - serious
+     - The hclk root takes G0's branch in test mode.
+     - top level clock roots; stagger and skew script (not written yet)
+   * - R8
+     - Hold buffers exceed 7% of the cell area.
+     - serious
+     - Bank clocks no later than their registers; HB cells allowed; stagger only
+       while ``scan_en`` is high.
+     - hold-buffer area script (not written yet)
+   * - R9
+     - The IR limit was checked at the typical corner.
+     - serious
+     - Power corner at the slow corner.
+     - signoff ``ir`` at SS; shift IR script (not written yet)
+   * - R10
+     - The solver has no spare rate for commands.
+     - minor
+     - Batches of 16 to 64 events; round-robin between batches and commands.
+     - ``test=workload`` (smallest batch with seeding traffic)
+   * - R11
+     - Rows and columns beyond the patch edge alias a neighbouring track.
+     - minor
+     - Out-of-patch rows and columns are never read and count as empty.
+     - ``test=hazard`` (rows and columns 0 and 15 next to an adjacent track)
+   * - R12
+     - Overlapping tracks in one lane halve the throughput.
+     - minor
+     - Overlapping seeds and splits go to another lane when one has a free
+       slot; throughput stated as one event per 2k cycles.
+     - ``test=hazard`` (two and three overlapping tracks), ``test=workload``
+   * - R13
+     - One March count does not fit two macro depths.
+     - minor
+     - Each wrapper has its own address limit.
+     - ``test=mbist``, ``test=mbist_fault`` (register file address 100)
+   * - R14
+     - The first write after a clear exposes old pixels.
+     - minor
+     - Row-valid is set at write-back and forwarded with the pixel.
+     - ``test=hazard`` (seed then two back-to-back events on one row)
+   * - R15
+     - Scan ports reach three staggered groups.
+     - minor
+     - Superseded by S5: scan ports are constrained against ``tck`` at its port.
+     - signoff ``clocks`` and port checks in shift (after stitching)
+   * - R16
+     - The SRAMs are accessed during shift.
+     - minor
+     - Wrappers hold the enables low while ``test_mode`` is high.
+     - wrapper RTL; shift IR script (not written yet)
+   * - R17
+     - The planned outline does not give 62%.
+     - minor
+     - The outline follows the first synthesis.
+     - floorplan check script (utilization)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The solver waits for a held lane's dispatch queue to take a re-base, while
+       the lane waits for the solver to take its full batch: the block hangs.
+     - serious
+     - One pending-change entry per slot at the match stage, always writable,
+       the newer replacing the older; solver completion never waits for a queue.
+     - ``test=stall`` (output stall with re-bases in flight)
+   * - S2
+     - A TAP reset flips the BIST start toggle and starts March C- in normal
+       operation.
+     - serious
+     - The start is a level request; the core starts only on a rising edge seen
+       after its own reset; a TAP reset clears the request.
+     - ``test=mbist`` (TAP reset after a run leaves the request high)
+   * - S3
+     - BIST resets only the core side of the AHB crossings, so old seeds are
+       replayed and seeds written during BIST are accepted.
+     - serious
+     - The BIST functional reset joins the core reset before it is synchronized
+       into hclk.
+     - ``test=mbist`` (seed write during BIST ends in ERROR, no old seed after)
+   * - S4
+     - Paths from the BIST select register are constant in both 1.2 GHz modes,
+       so their timing is never checked.
+     - serious
+     - The select is left free in mbist mode and is registered again in each
+       wrapper.
+     - signoff timing in mode mbist
+   * - S5
+     - Scan ports constrained against the delayed group clocks hide a hold miss
+       against the tester's ``tck``.
+     - serious
+     - Scan ports are constrained against ``tck`` at its port; a chain-head
+       latch on undelayed ``tck`` is added where hold fails.
+     - signoff timing in mode shift (after stitching)
+   * - S6
+     - After a core-only reset the core's configuration differs from the AHB
+       registers.
+     - serious
+     - The hclk side sends every configuration register again when the
+       crossing leaves reset; ``evt_ready`` stays low until the copy arrives.
+     - ``test=resets``, ``test=ahb``
