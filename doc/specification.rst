@@ -217,10 +217,11 @@ After reset ``newest``, the previous ``newest`` and the scan index ``i`` are 0.
 A lane hands a closed batch to the solver through one hand-off register. When
 a batch closes while that register is still full, the lane holds until the
 solver takes it; its dispatch queue fills and back-pressure reaches
-``evt_ready``. With the output stalled, batches grow to their cap; ``evt_ready``
-falls once the update FIFO (8 words), the solver pipeline, every lane's
-hand-off register and dispatch queue and the event buffer are full. That takes
-at least 256 events after the stall starts.
+``evt_ready``. Batch boundaries are set by the match stage alone, so an output
+stall never changes them. With the output stalled, ``evt_ready`` falls once the
+update FIFO (8 words), the solver pipeline, every lane's hand-off register and
+dispatch queue and the event buffer are full. That takes at least 256 events
+after the stall starts.
 
 Track records and the solver
 ----------------------------
@@ -264,6 +265,10 @@ Track records and the solver
      - ``active``
    * - 255:245
      - zero
+
+After reset every record reads as inactive with generation 0, whatever the
+macros hold, so the first SEED word of a slot carries generation 1. A re-base
+recomputes both ``ox`` and ``oy``, even when only one axis drifted.
 
 Batch step, for a batch ``B`` of slot ``t`` with record ``R``:
 

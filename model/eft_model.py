@@ -192,7 +192,6 @@ class Tracker:
         self.step_sources = 0
         self.step_slot_choices = 0
         self.step_changes = False
-        self.step_notes = []
         self.statistics = {'updates': 0, 'singular': 0, 'rebases': 0, 'retire_residual': 0,
                            'splits': 0, 'splits_dropped': 0, 'retire_inactivity': 0,
                            'retire_host': 0, 'seeds': 0, 'jobs': 0, 'events': 0}
@@ -236,6 +235,7 @@ class Tracker:
             return 0x45465400 + self.lanes
         if address in self.registers:
             return self.registers[address] & FIELD_MASK[address]
+        # Status is read only at idle points, so the event buffer level is 0.
         if address == ADDR_STATUS:
             active = sum(self.match_active)
             return active | (len(self.seed_queue) << 17) | (1 << 24)
@@ -248,6 +248,8 @@ class Tracker:
                     if slot < self.slots and self.match_active[slot]:
                         mask |= 1 << bit
                 return mask
+
+        # Write-only and unmapped addresses read 0.
         return 0
 
     def read_mask(self, address):
@@ -274,6 +276,7 @@ class Tracker:
 
         while self.host_retires:
             slot = self.host_retires.pop(0)
+            # A slot number beyond the last slot is ignored.
             if slot < self.slots:
                 self.command_retire(slot, REASON_HOST)
         self.serve_track_manager(None, [])
@@ -285,7 +288,6 @@ class Tracker:
         self.step_sources = 0
         self.step_slot_choices = 0
         self.step_changes = False
-        self.step_notes = []
 
     def end_step(self):
         if self.step_slot_choices and self.step_sources > 1:
@@ -507,7 +509,7 @@ class Tracker:
             new_ox = clamp(((px + 8) >> 4) - 8, 0, MAX_ORIGIN)
             new_oy = clamp(((py + 8) >> 4) - 8, 0, MAX_ORIGIN)
 
-            # A re-base clamped back onto the old origin still bumps the generation here.
+            # Whether a re-base clamped back onto its old origin bumps the generation is left open, so it is refused.
             if (new_ox, new_oy) == (ox, oy):
                 raise Ambiguous('re-base onto the same origin')
             ox, oy = new_ox, new_oy
@@ -517,6 +519,7 @@ class Tracker:
         if retire:
             new_gen = (new_gen + 1) & 3
             self.statistics['retire_residual'] += 1
+        # The child's origin would race the parent's re-base in the track manager.
         if split and rebase:
             raise Ambiguous('split and re-base from one batch')
 
@@ -669,6 +672,7 @@ def replay(stimulus, lanes=4):
     words = []
     faults = []
     owed_idle = False
+    events_in_flight = False
     for index, word in enumerate(stimulus):
         op, arg, arg2, data = split_stimulus(word)
         if op == OP_EVENT:
@@ -676,7 +680,11 @@ def replay(stimulus, lanes=4):
                 faults.append(f'op {index}: event while a table change is pending')
             words += tracker.event(data & ((1 << 64) - 1))
             owed_idle = tracker.needs_idle()
+            events_in_flight = True
         elif op == OP_AHB_WRITE:
+            if events_in_flight and (arg & 0xFFF) in (ADDR_CTRL, ADDR_BATCH, ADDR_WINDOW, ADDR_TIMEOUT, ADDR_RESID,
+                                                     ADDR_SEED, ADDR_RETIRE):
+                faults.append(f'op {index}: write to {arg:#x} while events are in flight')
             response = tracker.ahb_write(arg & 0xFFF, data & 0xFFFFFFFF)
             if response != arg2 & 1:
                 faults.append(f'op {index}: write to {arg:#x} gives response {response}')
@@ -688,6 +696,7 @@ def replay(stimulus, lanes=4):
         elif op == OP_WAIT_IDLE:
             words += tracker.wait_idle()
             owed_idle = False
+            events_in_flight = False
         elif op == OP_END:
             break
     return words, faults

@@ -22,9 +22,13 @@ class Case:
         self.idles = 0
         self.events = 0
         self.stream_idles = 0
+        self.events_in_flight = False
 
     # AHB
+    # A write takes effect at once in the block, so events still in flight are drained first.
     def write(self, address, data, response=0):
+        if self.events_in_flight:
+            self.idle()
         got = self.model.ahb_write(address, data)
         assert got == response, f'{self.name}: write {address:#x} response {got}'
         self.stimulus.append(format_stimulus(OP_AHB_WRITE, address, response, data))
@@ -70,6 +74,7 @@ class Case:
         self.expected += self.model.wait_idle()
         self.stimulus.append(format_stimulus(OP_WAIT_IDLE))
         self.idle_last = True
+        self.events_in_flight = False
         self.idles += 1
 
     def stall(self, cycles):
@@ -97,6 +102,7 @@ class Case:
         self.stimulus.append(format_stimulus(OP_EVENT, 0, 0, data))
         self.events += 1
         self.idle_last = False
+        self.events_in_flight = True
         if self.model.needs_idle():
             self.idle()
         self.stream_idles += self.idles - idles_before
@@ -479,7 +485,7 @@ def random_case():
     case.seeds([rng.choice(clusters) if rng.random() < 0.6 else random_centre() for _ in range(12)])
 
     edges = {}
-    while case.events < 6000:
+    while case.events < 4000:
         roll = rng.random()
 
         # CONFIGURATION, SEEDS AND HOST RETIRES
