@@ -74,8 +74,8 @@ module eft_match
   logic [SLOTS-1:0] pending_rest;
   logic [SLOTS-1:0] pick_stay;
   logic [SLOTS-1:0] pick_after;
+  logic [SLOTS-1:0] pick_next;
 
-  assign pick_valid = |pick;
   assign take_token = advance && pick_valid;
 
   // Both candidates are ready before advance settles.
@@ -83,23 +83,43 @@ module eft_match
   assign pick_stay = pending & (~pending + SLOTS'(1));
   assign pick_after = pending_rest & (~pending_rest + SLOTS'(1));
 
+  assign pick_next = take_token ? pick_after : pick_stay;
+
+  // The change is registered first, because the solver sits across the block.
+  logic    change_valid;
+  change_t change;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      change_valid <= 1'b0;
+    end else begin
+      change_valid <= chg_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    change <= chg;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       pending <= '0;
       pick <= '0;
+      pick_valid <= 1'b0;
     end else begin
       for (int t = 0; t < SLOTS; t++) begin
         pending[t] <= (pending[t] && !(take_token && pick[t]))
-                      || (chg_valid && (chg.slot == SLOT_W'(t)));
+                      || (change_valid && (change.slot == SLOT_W'(t)));
       end
-      pick <= take_token ? pick_after : pick_stay;
+      pick <= pick_next;
+      pick_valid <= |pick_next;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < SLOTS; t++) begin
-      if (chg_valid && (chg.slot == SLOT_W'(t))) begin
-        pending_data[t] <= '{act: chg.act, gen: chg.gen, ox: chg.ox, oy: chg.oy};
+      if (change_valid && (change.slot == SLOT_W'(t))) begin
+        pending_data[t] <= '{act: change.act, gen: change.gen, ox: change.ox, oy: change.oy};
       end
     end
   end
@@ -128,7 +148,6 @@ module eft_match
   logic [11:0]        r1_y;
   logic [8:0]         r1_x_less;             // x[11:4] - 1 with its borrow
   logic [8:0]         r1_y_less;
-  logic [18:0]        r1_step_less;          // ts[31:13] - 1
   logic [INDEX_W-1:0] r1_slot;
   logic               r1_act;
   logic [1:0]         r1_gen;
@@ -163,7 +182,6 @@ module eft_match
       r1_y <= ev_data[55:44];
       r1_x_less <= {1'b0, ev_data[43:36]} - 9'd1;
       r1_y_less <= {1'b0, ev_data[55:48]} - 9'd1;
-      r1_step_less <= ev_data[31:13] - 19'd1;
     end
   end
 
@@ -271,7 +289,7 @@ module eft_match
   logic [31:0]        r2_ts;
   logic [11:0]        r2_x;
   logic [11:0]        r2_y;
-  logic [18:0]        r2_step_less;
+  logic [18:0]        r2_step_less;          // ts[31:13] - 1
   logic [INDEX_W-1:0] r2_slot;
   logic               r2_act;
   logic [1:0]         r2_gen;
@@ -280,6 +298,7 @@ module eft_match
   logic [SLOTS-1:0]   r2_scan;
   logic [INDEX_W-1:0] r2_scan_index;
   logic [31:0]        r2_first;
+  logic [31:0]        r2_gap;                // ts minus that of the item ahead
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -296,7 +315,7 @@ module eft_match
       r2_ts <= r1_ts;
       r2_x <= r1_x;
       r2_y <= r1_y;
-      r2_step_less <= r1_step_less;
+      r2_step_less <= r1_ts[31:13] - 19'd1;
       r2_slot <= r1_slot;
       r2_act <= r1_act;
       r2_gen <= r1_gen;
@@ -305,6 +324,7 @@ module eft_match
       r2_scan <= scan_next;
       r2_scan_index <= scan_index;
       r2_first <= scan_first;
+      r2_gap <= r1_ts - r2_ts;
     end
   end
 
@@ -338,13 +358,13 @@ module eft_match
 
   // AGE DIFFERENCES
   // Two candidates: against the prefetched first[], and against the event in
-  // dispatch in case that event opens the scanned slot's batch.
+  // dispatch in case that event opens the scanned slot's batch. The item in
+  // dispatch is the one that was in stage 2 a cycle earlier, so the second
+  // difference is taken there, away from the heavily loaded r3_ts.
   logic [31:0] age_table;
-  logic [31:0] age_ahead;
   logic        first_ahead;
 
   assign age_table = r2_ts - r2_first;
-  assign age_ahead = r2_ts - r3_ts;
   assign first_ahead = |(r2_scan & first_write);
 
   logic [LANES-1:0] scan_lane;
@@ -364,6 +384,7 @@ module eft_match
   logic [LANES-1:0]   r3_hit_lane;
   logic [LANES-1:0]   r3_scan_lane;
   logic [LANES-1:0]   r3_token_lane;
+  logic [LANES-1:0]   r3_need;               // lanes that may take an entry
   logic [1:0]         r3_sweep;
   logic [SLOTS-1:0]   r3_scan;
   logic [INDEX_W-1:0] r3_scan_index;
@@ -395,10 +416,16 @@ module eft_match
         r3_token_lane[l] <= r2_valid && r2_token && (r2_slot[INDEX_W-1:4] == (INDEX_W-4)'(l));
       end
       r3_sweep <= sweep;
+      for (int l = 0; l < LANES; l++) begin
+        r3_need[l] <= r2_valid
+                      && (hit_lane[l] || (sweep != 2'd0)
+                          || (r2_token && (r2_slot[INDEX_W-1:4] == (INDEX_W-4)'(l)))
+                          || (!r2_token && age_on && scan_lane[l]));
+      end
       r3_scan <= r2_scan;
       r3_scan_index <= r2_scan_index;
       r3_age_table <= age_table;
-      r3_age_ahead <= age_ahead;
+      r3_age_ahead <= r2_gap;
       r3_first_ahead <= first_ahead;
     end
   end
@@ -431,24 +458,22 @@ module eft_match
   end
 
   // QUEUE HOLD
-  // Without the age result, the scanned slot's lane counts as a target
-  // whenever the age close is enabled, which keeps the hold off the long
-  // compare path.
+  // The lanes that may need an entry are registered a stage early. The age
+  // result is not known then, so the scanned slot's lane counts whenever the
+  // age close is enabled. This keeps the hold, which fans out to every stage
+  // register, off the compare paths.
   logic [LANES-1:0] queue_full;
-  logic [LANES-1:0] lane_need;
   logic [LANES-1:0] push;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      lane_need[l] = r3_valid && (r3_hit_lane[l] || (r3_sweep != 2'd0) || r3_token_lane[l]
-                                  || (!r3_token && age_on && r3_scan_lane[l]));
       push[l] = advance && r3_valid
                 && (r3_hit_lane[l] || (r3_sweep != 2'd0) || r3_token_lane[l]
                     || (r3_scan_lane[l] && age_close));
     end
   end
 
-  assign advance = !(|(lane_need & queue_full));
+  assign advance = !(|(r3_need & queue_full));
 
   // BATCH STATE UPDATE
   always_ff @(posedge clk) begin
@@ -603,7 +628,7 @@ module eft_match
       reported <= '0;
     end else begin
       for (int t = 0; t < SLOTS; t++) begin
-        if (advance && token_hit[t]) begin
+        if (token_hit[t]) begin
           reported[t] <= 1'b0;
         end else if (report && r5_mark && (r5_slot == INDEX_W'(t))) begin
           reported[t] <= 1'b1;

@@ -39,7 +39,7 @@ module eft_solver
   localparam int REQUESTERS = LANES + 1;
   localparam int REQUEST_W = $clog2(REQUESTERS);
   localparam int STAGES = 8;
-  localparam int CREDITS = 8;
+  localparam int CREDITS = 8;                 // depth of the update FIFO
 
   localparam logic [1:0] ITEM_BATCH  = 2'd0;
   localparam logic [1:0] ITEM_SEED   = 2'd1;
@@ -122,7 +122,8 @@ module eft_solver
   localparam logic [64*17-1:0] RECIPROCAL = reciprocal_table();
 
   // Every item is accepted in phase 0 and each later step happens at a fixed phase, so the multipliers
-  // and the divider copies can be shared between items without any scheduling.
+  // and the divider copies can be shared between items without any scheduling. The record write and
+  // the update word come 35 cycles after acceptance, and the same slot can be taken again a cycle later.
   logic [1:0] phase;
 
   always_ff @(posedge clk) begin
@@ -134,18 +135,22 @@ module eft_solver
   end
 
   // ARBITRATION
+  // The offered slots are registered in phase 2, and the busy look-up and the round-robin choice are
+  // made in phase 3. In phase 0 the chosen requester only has to offer the same slot again, which
+  // keeps the ready outputs a few gates away from their inputs. An item that appears after phase 2,
+  // or a chosen one that is withdrawn, waits for the next round.
   logic [SLOTS-1:0]      busy;
   logic [3:0]            credit;
-  logic [REQUESTERS-1:0] request;
+  logic [REQUESTERS-1:0] request;           // phase 3
+  logic [REQUESTERS-1:0] choice;
+  logic [REQUESTERS-1:0] chosen;            // registered choice
+  logic [REQUESTERS-1:0] still_offered;
   logic [REQUESTERS-1:0] grant;
   logic [REQUEST_W-1:0]  last_grant;
   logic                  accept;
-
-  // The busy lookup is made a cycle ahead, in phase 3, for the slot then offered. In phase 0 a
-  // requester only has to offer the same slot again, which keeps the lookup off the ready path.
-  logic [REQUESTERS-1:0] free_ahead;
   logic [SLOT_W-1:0]     offered_slot [REQUESTERS];
   logic [SLOT_W-1:0]     looked_slot  [REQUESTERS];
+  logic [REQUESTERS-1:0] looked_valid;
   logic [REQUESTERS-1:0] offered_valid;
 
   always_comb begin
@@ -156,7 +161,7 @@ module eft_solver
     offered_slot[LANES] = cmd.slot;
     offered_valid[LANES] = cmd_valid;
     for (int r = 0; r < REQUESTERS; r++) begin
-      request[r] = offered_valid[r] && free_ahead[r] && (offered_slot[r] == looked_slot[r]);
+      still_offered[r] = offered_valid[r] && (offered_slot[r] == looked_slot[r]);
     end
   end
 
@@ -169,19 +174,28 @@ module eft_solver
       above[r] = request[r] && (r > int'(last_grant));
     end
     pool = (above != '0) ? above : request;
-    grant = '0;
+    choice = '0;
     found = 1'b0;
     for (int r = 0; r < REQUESTERS; r++) begin
       if (!found && pool[r]) begin
-        grant[r] = 1'b1;
+        choice[r] = 1'b1;
         found = 1'b1;
       end
     end
   end
 
-  assign accept = (phase == 2'd0) && (credit != '0) && (request != '0);
-  assign bt_ready = grant[LANES-1:0] & {LANES{accept}};
-  assign cmd_ready = grant[LANES] && accept;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      chosen <= '0;
+    end else if (phase == 2'd3) begin
+      chosen <= (credit != '0) ? choice : '0;
+    end
+  end
+
+  assign grant = chosen & still_offered;
+  assign accept = (phase == 2'd0) && (grant != '0);
+  assign bt_ready = grant[LANES-1:0] & {LANES{phase == 2'd0}};
+  assign cmd_ready = grant[LANES] && (phase == 2'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -209,7 +223,7 @@ module eft_solver
   always_comb begin
     chosen_batch = '0;
     for (int l = 0; l < LANES; l++) begin
-      chosen_batch = chosen_batch | (bt_data[l] & {$bits(batch_t){grant[l]}});
+      chosen_batch = chosen_batch | (bt_data[l] & {$bits(batch_t){chosen[l]}});
     end
   end
 
@@ -221,14 +235,15 @@ module eft_solver
     end
   end
 
-  assign in_slot_next = grant[LANES] ? cmd.slot : chosen_batch.slot;
+  assign in_slot_next = chosen[LANES] ? cmd.slot : chosen_batch.slot;
 
+  // Loaded in every phase 0 from the registered choice, so accept does not reach the enables.
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (phase == 2'd0) begin
       in_batch <= chosen_batch;
       in_cmd <= cmd;
       in_slot <= in_slot_next;
-      if (grant[LANES]) begin
+      if (chosen[LANES]) begin
         case (cmd.op)
           CMD_SEED:  in_kind <= ITEM_SEED;
           CMD_SPLIT: in_kind <= ITEM_SPLIT;
@@ -289,12 +304,18 @@ module eft_solver
   logic [26:0] centroid_x;
   logic [26:0] centroid_y;
 
+  // The macros are not cleared at reset. A slot reads as a zero record until its first record write
+  // after reset, so every track starts from generation 0 and inactive.
+  logic [SLOTS-1:0] written;
+  logic             slot_written;
+
   always_ff @(posedge clk) begin
     if (phase == 2'd1) begin
       reciprocal <= RECIPROCAL[17*in_batch.n[5:0] +: 17];
+      slot_written <= written[in_slot[INDEX_W-1:0]];
     end
     if (phase == 2'd2) begin
-      rec <= record_t'(read_data);
+      rec <= record_t'(read_data & {256{slot_written}});
       centroid_x <= 27'(in_batch.su * reciprocal);
       centroid_y <= 27'(in_batch.sv * reciprocal);
     end
@@ -377,7 +398,8 @@ module eft_solver
                        merged_sxy, merged_syy, merged_sxx};
 
   // SHARED MULTIPLIERS
-  // Phase 0 det, 1 nx, 2 ny of the newest item, phase 3 the dot product of an older one.
+  // Phase 3 det (straight from the merge), 0 nx and 1 ny of the newest item, phase 2 the dot product
+  // of an older one.
   logic signed [22:0] first_a;
   logic signed [22:0] first_b;
   logic signed [22:0] second_a;
@@ -387,19 +409,19 @@ module eft_solver
 
   always_ff @(posedge clk) begin
     case (phase)
-      2'd0: begin
-        first_a <= $signed({1'b0, merged_sxx});
-        first_b <= $signed({1'b0, merged_syy});
-        second_a <= $signed(merged_sxy);
-        second_b <= $signed(merged_sxy);
+      2'd3: begin
+        first_a <= $signed({1'b0, sum_sxx});
+        first_b <= $signed({1'b0, sum_syy});
+        second_a <= $signed(sum_sxy);
+        second_b <= $signed(sum_sxy);
       end
-      2'd1: begin
+      2'd0: begin
         first_a <= $signed({1'b0, merged_syy});
         first_b <= 23'($signed(ctx[0].sx));
         second_a <= $signed(merged_sxy);
         second_b <= 23'($signed(ctx[0].sy));
       end
-      2'd2: begin
+      2'd1: begin
         first_a <= $signed({1'b0, merged_sxx});
         first_b <= 23'($signed(ctx[0].sy));
         second_a <= $signed(merged_sxy);
@@ -414,25 +436,33 @@ module eft_solver
     endcase
   end
 
-  // Each product is split on its second operand into two partial products, added in the next cycle.
-  logic signed [35:0] first_low;
-  logic signed [33:0] first_high;
-  logic signed [35:0] second_low;
-  logic signed [33:0] second_high;
+  // Each product is split on its second operand into four partial products of 6, 6, 6 and 5 bits,
+  // because a 23 x 9 multiply already fills the cycle at the slow corner.
+  logic signed [29:0] first_part [4];
+  logic signed [29:0] second_part [4];
+  logic signed [45:0] first_product;
+  logic signed [45:0] second_product;
   logic signed [46:0] difference;
 
   always_ff @(posedge clk) begin
-    first_low <= first_a * $signed({1'b0, first_b[11:0]});
-    first_high <= first_a * $signed(first_b[22:12]);
-    second_low <= second_a * $signed({1'b0, second_b[11:0]});
-    second_high <= second_a * $signed(second_b[22:12]);
+    for (int k = 0; k < 3; k++) begin
+      first_part[k] <= first_a * $signed({1'b0, first_b[6*k +: 6]});
+      second_part[k] <= second_a * $signed({1'b0, second_b[6*k +: 6]});
+    end
+    first_part[3] <= 30'(first_a * $signed(first_b[22:18]));
+    second_part[3] <= 30'(second_a * $signed(second_b[22:18]));
   end
 
   always_ff @(posedge clk) begin
-    difference <= 47'(first_low) + (47'(first_high) <<< 12) - 47'(second_low) - (47'(second_high) <<< 12);
+    first_product <= 46'(first_part[0]) + (46'(first_part[1]) <<< 6) + (46'(first_part[2]) <<< 12)
+                     + (46'(first_part[3]) <<< 18);
+    second_product <= 46'(second_part[0]) + (46'(second_part[1]) <<< 6) + (46'(second_part[2]) <<< 12)
+                      + (46'(second_part[3]) <<< 18);
+    difference <= 47'(first_product) - 47'(second_product);
   end
 
   // NORMALISATION
+  // The difference register holds det in phase 3, nx in phase 0 and ny in phase 1.
   logic        det_positive;
   logic [4:0]  shift;
   logic [45:0] det_held;
@@ -555,13 +585,22 @@ module eft_solver
     .overflow (overflow_res)
   );
 
+  // DECISION
+  // Taken in phase 2, a cycle ahead of the record write, to keep the compares off the word path.
+  logic        solved;
+  logic [11:0] res_value;
+  logic        retire_by_residual;
+  logic        split_wanted;
+
+  assign solved = (ctx[7].kind == ITEM_BATCH) && ctx[7].det_positive;
+  assign res_value = !solved ? ctx[7].res : overflow_res ? 12'd4095 : quotient_res;
+
   always_ff @(posedge clk) begin
     if (phase == 2'd2) begin
-      if ((ctx[7].kind == ITEM_BATCH) && ctx[7].det_positive) begin
-        final_res <= overflow_res ? 12'd4095 : quotient_res;
-      end else begin
-        final_res <= ctx[7].res;
-      end
+      final_res <= res_value;
+      retire_by_residual <= solved && (cfg.resid_retire != '0) && (res_value >= cfg.resid_retire);
+      split_wanted <= solved && ((cfg.resid_retire == '0) || (res_value < cfg.resid_retire))
+                      && (cfg.resid_split != '0) && (res_value >= cfg.resid_split);
     end
   end
 
@@ -613,9 +652,6 @@ module eft_solver
   // verilator lint_on UNUSEDSIGNAL
   logic     finish;
   logic     commit;
-  logic     solved;
-  logic     retire_by_residual;
-  logic     split_wanted;
   logic     moved;
   logic     retired;
   logic     changed;
@@ -628,9 +664,6 @@ module eft_solver
   assign last = ctx[STAGES-1];
   assign finish = (phase == 2'd3) && last.valid;
   assign commit = finish && last.live;
-  assign solved = (last.kind == ITEM_BATCH) && last.det_positive;
-  assign retire_by_residual = solved && (cfg.resid_retire != '0) && (final_res >= cfg.resid_retire);
-  assign split_wanted = solved && !retire_by_residual && (cfg.resid_split != '0) && (final_res >= cfg.resid_split);
   assign moved = (last.kind == ITEM_BATCH) && !retire_by_residual && last.rebase;
   assign retired = retire_by_residual || (last.kind == ITEM_RETIRE);
   assign changed = retired || moved || (last.kind == ITEM_SEED) || (last.kind == ITEM_SPLIT);
@@ -703,7 +736,7 @@ module eft_solver
     end
   end
 
-  // BUSY SLOTS AND CREDITS
+  // BUSY SLOTS
   // The busy bit clears with the last record write, so a new read of the slot sees the new record.
   // A slot is set busy in phase 1, from the registered slot. Nothing is accepted before the next
   // phase 0, so the later set is safe and keeps the grant off the busy decode.
@@ -722,25 +755,36 @@ module eft_solver
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      free_ahead <= '0;
-    end else if (phase == 2'd3) begin
-      for (int r = 0; r < REQUESTERS; r++) begin
-        free_ahead[r] <= !busy[offered_slot[r][INDEX_W-1:0]] || (finish && (last.slot == offered_slot[r]));
-      end
+      written <= '0;
+    end else if (commit) begin
+      written[last.slot[INDEX_W-1:0]] <= 1'b1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase == 2'd3) begin
-      looked_slot <= offered_slot;
+  // REQUEST LOOK-UP
+  always_comb begin
+    for (int r = 0; r < REQUESTERS; r++) begin
+      request[r] = looked_valid[r] && (!busy[looked_slot[r][INDEX_W-1:0]] || (finish && (last.slot == looked_slot[r])));
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      looked_valid <= '0;
+    end else if (phase == 2'd2) begin
+      looked_valid <= offered_valid;
+    end
+    if (phase == 2'd2) begin
+      looked_slot <= offered_slot;
+    end
+  end
+
+  // CREDITS
+  always_ff @(posedge clk) begin
+    if (rst) begin
       credit <= 4'(CREDITS);
     end else begin
-      credit <= credit - 4'(accept) + 4'(word_pop) + 4'(finish && !last.live);
+      credit <= credit - 4'(in_valid && (phase == 2'd1)) + 4'(word_pop) + 4'(finish && !last.live);
     end
   end
 
