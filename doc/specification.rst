@@ -49,8 +49,9 @@ Sizes and rates
      - 1 job per 2 cycles
      - an event that hits k tracks of one lane holds that lane for 2k cycles
    * - Solver rate
-     - 1 item per 4 cycles
-     - batches and commands, round-robin
+     - 1 item per 5 cycles
+     - batches and commands, round-robin; one acceptance slot every 4 cycles,
+       8 output credits over a 40-cycle round trip
 
 At the heaviest load every event hits one track in every lane, so the input
 settles at one event every two cycles. An event that hits k tracks of one lane

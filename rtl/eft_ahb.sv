@@ -25,7 +25,9 @@ module eft_ahb
   output logic                cfg_loaded,
   input  logic [16*LANES-1:0] active_mask,
   input  logic [8:0]          evbuf_level,
-  input  logic                bist_active,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                bist_active,  // STATUS bit 25 is reserved, BIST already gives ERROR
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic                seed_valid,
   output logic [23:0]         seed_data,
   input  logic                seed_pop,
@@ -352,7 +354,7 @@ module eft_ahb
   );
 
   // STATUS SNAPSHOT, CORE SIDE
-  localparam int SNAP_W = SLOTS + 9 + 4 + 1 + 1;
+  localparam int SNAP_W = SLOTS + 9 + 4 + 1;
 
   logic [SNAP_W-1:0] snap_bus;              // held until hclk acknowledges
   logic              snap_request;
@@ -364,7 +366,7 @@ module eft_ahb
       snap_bus <= '0;
     end else if (snap_request == snap_ack_sync) begin
       snap_request <= !snap_request;
-      snap_bus <= {bist_active, cfg_loaded, seed_level, evbuf_level, active_mask};
+      snap_bus <= {cfg_loaded, seed_level, evbuf_level, active_mask};
     end
   end
 
@@ -375,7 +377,6 @@ module eft_ahb
   logic [8:0]               status_evbuf;
   logic [3:0]               status_seed;
   logic                     status_loaded;
-  logic                     status_bist;
   logic [COUNT_W-1:0]       status_count;
   logic [COUNT_W-1:0]       snap_count;
 
@@ -400,11 +401,10 @@ module eft_ahb
       status_evbuf <= '0;
       status_seed <= '0;
       status_loaded <= 1'b0;
-      status_bist <= 1'b0;
       status_count <= '0;
     end else if (snap_request_sync != snap_seen) begin
       snap_seen <= snap_request_sync;
-      {status_bist, status_loaded, status_seed, status_evbuf, status_mask} <= snap_bus;
+      {status_loaded, status_seed, status_evbuf, status_mask} <= snap_bus;
       status_count <= snap_count;
     end
   end
@@ -583,7 +583,6 @@ module eft_ahb
           hrdata[16:8] = status_evbuf;
           hrdata[20:17] = status_seed;
           hrdata[24] = status_loaded;
-          hrdata[25] = status_bist;
         end
         REG_ACTIVE: begin
           hrdata = active_words[32*data_word +: 32];

@@ -40,6 +40,10 @@ module eft_lane
     logic [31:0] tlast;
   } sums_t;
 
+  function automatic logic single(input logic [15:0] mask);
+    single = (mask & (mask - 16'd1)) == 16'd0;
+  endfunction
+
   function automatic logic [3:0] lowest(input logic [15:0] mask);
     lowest = 4'd0;
     for (int i = 15; i >= 0; i--) begin
@@ -48,6 +52,14 @@ module eft_lane
       end
     end
   endfunction
+
+  // LOCAL RESET
+  // The reset is registered once in the lane to cut its fanout from the port.
+  logic lane_reset;
+
+  always_ff @(posedge clk) begin
+    lane_reset <= rst;
+  end
 
   // CONFIGURATION
   logic [14:0] window;
@@ -90,6 +102,10 @@ module eft_lane
   logic [15:0] entry_hits;
   logic [3:0]  entry_next;
   logic [15:0] entry_close;
+  logic        entry_has_hit;
+  logic        entry_has_close;
+  logic        entry_last_hit;              // one hit left
+  logic        entry_last_close;            // one close left
   logic [1:0]  entry_sweep;
   logic [3:0]  entry_track;
   logic [1:0]  entry_gen;
@@ -105,12 +121,16 @@ module eft_lane
   logic [15:0] hits_after;
   logic [15:0] close_after;
   logic [3:0]  close_track;
+  logic        close_alone;
+  logic        close_with_job;
+  logic        close_delayed;
+  logic [3:0]  close_delayed_track;
   logic [1:0]  sweep_now;
 
-  // Jobs issue only in the odd cycle before an even edge, so reads fall in even cycles
-  // and write-backs in odd ones.
-  assign issue_job = entry_valid && !entry_clear && (entry_hits != 16'd0) && phase;
-  assign entry_empty = entry_valid && !entry_clear && (entry_hits == 16'd0) && (entry_close == 16'd0);
+  // Jobs issue at every second edge only, so reads fall in even cycles and write-backs
+  // in odd ones.
+  assign issue_job = entry_valid && !entry_clear && entry_has_hit && phase;
+  assign entry_empty = entry_valid && !entry_clear && !entry_has_hit && !entry_has_close;
   assign clear_now = entry_valid && entry_clear && clear_go;
 
   assign hits_after = entry_hits & ~(16'd1 << entry_next);
@@ -119,23 +139,17 @@ module eft_lane
 
   // A close may leave with the last job of its entry. It then enters the pipeline one cycle
   // behind that job, which frees the entry register for an entry without hits in between.
-  logic close_alone;
-  logic close_with_job;
-  logic close_delayed;
-  logic [3:0] close_delayed_track;
-
-  assign close_alone = entry_valid && !entry_clear && (entry_hits == 16'd0)
-                    && (entry_close != 16'd0) && close_go;
-  assign close_with_job = issue_job && (hits_after == 16'd0) && (entry_close != 16'd0) && close_go;
+  assign close_alone = entry_valid && !entry_clear && !entry_has_hit && entry_has_close && close_go;
+  assign close_with_job = issue_job && entry_last_hit && entry_has_close && close_go;
   assign issue_close = close_alone || close_with_job;
 
-  assign entry_done = (issue_job && hits_after == 16'd0 && entry_close == 16'd0)
-                   || (issue_close && close_after == 16'd0)
+  assign entry_done = (issue_job && entry_last_hit && !entry_has_close)
+                   || (issue_close && entry_last_close)
                    || entry_empty
                    || clear_now;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (lane_reset) begin
       close_delayed <= 1'b0;
     end else begin
       close_delayed <= close_with_job;
@@ -146,13 +160,13 @@ module eft_lane
     close_delayed_track <= close_track;
   end
 
-  assign lq_ready = !rst && (!entry_valid || entry_done);
+  assign lq_ready = !rst && !lane_reset && (!entry_valid || entry_done);
 
   // The sweep of an entry acts at its first step, after every job of earlier entries was issued.
   assign sweep_now = (issue_job || issue_close || entry_empty) ? entry_sweep : 2'd0;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (lane_reset) begin
       entry_valid <= 1'b0;
     end else if (lq_valid && lq_ready) begin
       entry_valid <= 1'b1;
@@ -170,6 +184,10 @@ module eft_lane
       entry_hits <= lq_entry.is_clear ? 16'd0 : lq_entry.hit;
       entry_next <= lowest(lq_entry.hit);
       entry_close <= lq_entry.is_clear ? 16'd0 : lq_entry.close;
+      entry_has_hit <= !lq_entry.is_clear && (lq_entry.hit != 16'd0);
+      entry_has_close <= !lq_entry.is_clear && (lq_entry.close != 16'd0);
+      entry_last_hit <= single(lq_entry.hit);
+      entry_last_close <= single(lq_entry.close);
       entry_sweep <= lq_entry.is_clear ? 2'd0 : lq_entry.sweep;
       entry_track <= lq_entry.trk;
       entry_gen <= lq_entry.gen;
@@ -179,9 +197,13 @@ module eft_lane
       if (issue_job) begin
         entry_hits <= hits_after;
         entry_next <= lowest(hits_after);
+        entry_has_hit <= !entry_last_hit;
+        entry_last_hit <= single(hits_after);
       end
       if (issue_close) begin
         entry_close <= close_after;
+        entry_has_close <= !entry_last_close;
+        entry_last_close <= single(close_after);
       end
       if (issue_job || issue_close || entry_empty) begin
         entry_sweep <= 2'd0;
@@ -190,7 +212,7 @@ module eft_lane
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (lane_reset) begin
       phase <= 1'b0;
     end else begin
       phase <= !phase;
@@ -231,7 +253,7 @@ module eft_lane
   assign swept_merge = swept(sweep_now, stage_set_valid[1], stage_set_recent[1]);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (lane_reset) begin
       stage_job <= '0;
       stage_close <= '0;
     end else begin
@@ -274,7 +296,7 @@ module eft_lane
           flags = {stage_set_valid[2], stage_set_recent[2]};
         end
         flags = swept(sweep_now, flags[1], flags[0]);
-        if (rst || (clear_now && int'(entry_track) == t)) begin
+        if (lane_reset || (clear_now && int'(entry_track) == t)) begin
           flags = 2'b00;
         end
         {row_valid[t][r], row_recent[t][r]} <= flags;
@@ -353,7 +375,7 @@ module eft_lane
         default: quarter = issue_v[3:2];
       endcase
       write = stage_job[2] && (int'(stage_v[2][1:0]) == b);
-      if (rst) begin
+      if (lane_reset) begin
         bank_ce[b] <= 1'b0;
         bank_we[b] <= 1'b0;
       end else begin
@@ -384,11 +406,13 @@ module eft_lane
   end
 
   // NEIGHBOUR PIXELS
-  // Each bank picks its own pixels, so only 16-bit values product_xy between banks.
+  // Each bank picks its own pixels, so only 16-bit values cross between banks.
+  // Column selects are registered in the issue cycle, so only the macro output path
+  // remains in the data cycle.
   logic [1:0]  bank_mid;
   logic [1:0]  bank_down;
   logic [1:0]  bank_up;
-  logic [3:0]  col_left;
+  logic [3:0]  col_centre [4];
   logic [3:0]  col_right;
   logic [15:0] pick_centre [4];
   logic [15:0] pick_right [4];
@@ -396,14 +420,17 @@ module eft_lane
   assign bank_mid = stage_v[1][1:0];
   assign bank_down = stage_v[1][1:0] - 2'd1;
   assign bank_up = stage_v[1][1:0] + 2'd1;
-  assign col_left = stage_u[1] - 4'd1;
-  assign col_right = stage_u[1] + 4'd1;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      col_centre[b] <= (2'(b) == stage_v[0][1:0]) ? stage_u[0] - 4'd1 : stage_u[0];
+    end
+    col_right <= stage_u[0] + 4'd1;
+  end
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      logic [3:0] col;
-      col = (2'(b) == bank_mid) ? col_left : stage_u[1];
-      pick_centre[b] = bank_rdata[b][16*col +: 16];
+      pick_centre[b] = bank_rdata[b][16*col_centre[b] +: 16];
       pick_right[b] = bank_rdata[b][16*col_right +: 16];
     end
   end
@@ -426,24 +453,45 @@ module eft_lane
 
   // WRITE REGISTERS
   // Row v is captured with the new pixel and the forwarded pixel in the data cycle, and
-  // scrubbed in place one cycle later, just before the write-back cycle.
-  logic [15:0] scrub_value;
+  // scrubbed in place one cycle later, just before the write-back cycle. A pixel is fresh
+  // when it lies in the cyclic range (ts - W, ts], so the scrub needs two compares against
+  // bounds that each bank keeps for itself instead of a subtract per pixel.
+  logic [15:0] fresh_floor;
+  logic        fresh_wraps;
 
-  assign scrub_value = {~stage_ts[2][15], stage_ts[2][14:0]};
+  always_ff @(posedge clk) begin
+    fresh_floor <= stage_ts[0][15:0] - {1'b0, window};
+    fresh_wraps <= stage_ts[0][15:0] < {1'b0, window};
+  end
 
   for (genvar b = 0; b < 4; b++) begin : g_write
     logic [255:0] row;
     logic         capture;
     logic         scrub;
+    logic [15:0]  stamp;
+    logic [15:0]  floor;
+    logic         wraps;
 
     assign capture = stage_job[1] && (bank_mid == 2'(b));
     assign scrub = stage_job[2] && (stage_v[2][1:0] == 2'(b));
     assign bank_wdata[b] = row;
 
     always_ff @(posedge clk) begin
+      if (capture) begin
+        stamp <= stage_ts[1][15:0];
+        floor <= fresh_floor;
+        wraps <= fresh_wraps;
+      end
+    end
+
+    always_ff @(posedge clk) begin
       for (int c = 0; c < 16; c++) begin
-        logic [15:0] age;
-        age = stage_ts[2][15:0] - row[16*c +: 16];
+        logic above;
+        logic below;
+        logic keep;
+        above = row[16*c +: 16] > floor;
+        below = row[16*c +: 16] <= stamp;
+        keep = merge_pixels[c] && (wraps ? (above || below) : (above && below));
         if (capture) begin
           if (c == int'(stage_u[1])) begin
             row[16*c +: 16] <= stage_ts[1][15:0];
@@ -452,8 +500,8 @@ module eft_lane
           end else begin
             row[16*c +: 16] <= bank_rdata[b][16*c +: 16];
           end
-        end else if (scrub && !(merge_pixels[c] && age < {1'b0, window})) begin
-          row[16*c +: 16] <= scrub_value;
+        end else if (scrub && !keep) begin
+          row[16*c +: 16] <= {~stamp[15], stamp[14:0]};
         end
       end
     end
@@ -583,17 +631,21 @@ module eft_lane
   end
 
   // ACCUMULATOR READ
-  // Sums are read one cycle ahead of the add. Jobs of one track are two cycles apart, so the
+  // Sums are read one cycle ahead of the add. Jobs of one track are at least two cycles apart, so the
   // only item one stage ahead on the same track is a close or the job just before a close.
-  sums_t acc_value [16];
-  sums_t acc_read;
-  sums_t acc_sum;
+  // An empty accumulator reads as zero, so resets, closes and clears only set its empty flag.
+  sums_t       acc_value [16];
+  logic [15:0] acc_empty;
+  sums_t       acc_read;
+  sums_t       acc_sum;
 
   always_ff @(posedge clk) begin
     if (stage_close[6] && stage_track[6] == stage_track[5]) begin
       acc_read <= '0;
     end else if (stage_job[6] && stage_track[6] == stage_track[5]) begin
       acc_read <= acc_sum;
+    end else if (acc_empty[stage_track[5]]) begin
+      acc_read <= '0;
     end else begin
       acc_read <= acc_value[stage_track[5]];
     end
@@ -614,18 +666,24 @@ module eft_lane
   end
 
   // TRACK ACCUMULATORS
-  logic acc_zero;
-
-  assign acc_zero = rst || stage_close[6] || clear_now;
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 16; t++) begin
+      if (lane_reset || (clear_now && int'(entry_track) == t)) begin
+        acc_empty[t] <= 1'b1;
+      end else if (int'(stage_track[6]) == t && stage_close[6]) begin
+        acc_empty[t] <= 1'b1;
+      end else if (int'(stage_track[6]) == t && stage_job[6]) begin
+        acc_empty[t] <= 1'b0;
+      end
+    end
+  end
 
   for (genvar t = 0; t < 16; t++) begin : g_track
     logic  enable;
     logic  gated_clk;
     sums_t value;
 
-    assign enable = rst
-                 || ((stage_job[6] || stage_close[6]) && stage_track[6] == 4'(t))
-                 || (clear_now && entry_track == 4'(t));
+    assign enable = stage_job[6] && (stage_track[6] == 4'(t));
 
     eft_clk_gate u_gate (
       .clk     (clk),
@@ -635,7 +693,7 @@ module eft_lane
     );
 
     always_ff @(posedge gated_clk) begin
-      value <= acc_zero ? '0 : acc_sum;
+      value <= acc_sum;
     end
 
     assign acc_value[t] = value;
@@ -645,7 +703,7 @@ module eft_lane
   assign handoff_free = !bt_valid;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (lane_reset) begin
       bt_valid <= 1'b0;
     end else if (stage_close[6] && acc_read.n != 7'd0) begin
       bt_valid <= 1'b1;
@@ -674,8 +732,8 @@ module eft_lane
   end
 
   // ROW READ-MODIFY-WRITE WINDOW
-  // Every read cycle opens an entry and the next write-back closes the oldest one, which
-  // must be at most five cycles old.
+  // Each read cycle stays open until a write-back retires the oldest open read, which must
+  // be at most five cycles old. These flops only feed the assertions.
   logic       read_cycle;
   logic       write_cycle;
   logic [5:0] rmw_open;
@@ -697,15 +755,15 @@ module eft_lane
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (lane_reset) begin
       rmw_open <= '0;
     end else begin
       rmw_open <= {rmw_left, read_cycle};
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) !rmw_open[5]);
-  assert property (@(posedge clk) disable iff (rst) !(read_cycle && write_cycle));
-  assert property (@(posedge clk) disable iff (rst) !write_cycle || rmw_open != 6'd0);
+  assert property (@(posedge clk) disable iff (lane_reset) !rmw_open[5]);
+  assert property (@(posedge clk) disable iff (lane_reset) !(read_cycle && write_cycle));
+  assert property (@(posedge clk) disable iff (lane_reset) !write_cycle || rmw_open != 6'd0);
 
 endmodule

@@ -24,12 +24,11 @@ module eft_mbist
   assign rst = !rst_n;
 
   // REQUEST EDGE
-  // The synchronizer is never reset and the edge detector is armed only a few cycles after reset
-  // ends, so a request that is high at reset release is taken as the baseline and starts nothing.
-  logic       req_sync;
-  logic       req_last;
-  logic [2:0] armed;
-  logic       start;
+  // The synchronizer and the edge flop are never reset and keep following the request during
+  // reset, so a request that is already high at reset release starts nothing.
+  logic req_sync;
+  logic req_last;
+  logic start;
 
   eft_sync u_sync_req (
     .clk (clk),
@@ -40,14 +39,9 @@ module eft_mbist
 
   always_ff @(posedge clk) begin
     req_last <= req_sync;
-    if (rst) begin
-      armed <= '0;
-    end else begin
-      armed <= {armed[1:0], 1'b1};
-    end
   end
 
-  assign start = armed[2] && req_sync && !req_last;
+  assign start = req_sync && !req_last;
 
   // MARCH SEQUENCE
   typedef enum logic [1:0] {
