@@ -13,7 +13,8 @@ record and sends a 128-bit track update out on the east edge. The track manager
 retires, re-seeds and splits tracks.
 
 The block is one flat sign-off level, ``kinneret_eft``, which is also the top
-module. Its sizing parameter is ``LANES`` (2 to 5). Each lane owns 16 track
+module. Its sizing parameter is ``LANES`` (2 to 5), set to 2 after the first
+synthesis (see the run record of the sizing decision). Each lane owns 16 track
 slots, so the block has ``16 * LANES`` slots, numbered lane by lane
 (slot ``t`` is local track ``t mod 16`` of lane ``t div 16``).
 
@@ -28,13 +29,13 @@ Sizes and rates
    :header-rows: 1
 
    * - Item
-     - LANES = 4
+     - LANES = 2
      - Rule
    * - Track slots
-     - 64
+     - 32
      - 16 per lane
    * - Time-surface banks (fakeram7_64x256)
-     - 16
+     - 8
      - 4 per lane, 16 tracks x 16 rows of 16 pixels x 16 bits
    * - Event buffer macros (fakeregfile_128x64)
      - 2
@@ -540,16 +541,17 @@ clears the request, which starts nothing.
 During a run the BIST select register is high: the functional logic is held
 in reset, ``evt_ready`` is low, the macro wrappers take their inputs from the
 BIST controller and every clock gate on a macro's branch is open. The run is
-March C- on all 22 macros at once:
+March C- on every macro at once:
 ``up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)``, with
 all-zero and all-one words. Each wrapper compares its own addresses only (64
 for a bank, 128 for a register file). The status is ``done`` (cleared at
 start) and one sticky fail bit per macro, read through MBIST_STATUS. A core
 reset during a run ends it with ``done`` low.
 
-Macro numbering in the fail vector: bits 15:0 banks (lane ``l``, bank ``b``
-at ``4l + b``), bits 17:16 event buffer, bits 21:18 record macros
-(record bits ``64m+63:64m`` at ``18 + m``).
+Macro numbering in the fail vector (``4*LANES + 6`` bits, 14 at LANES = 2):
+bank ``b`` of lane ``l`` at ``4l + b``, the event buffer macros (entries
+0 to 127, then 128 to 255) at ``4*LANES`` and ``4*LANES + 1``, and the record
+macro that holds record bits ``64m+63:64m`` at ``4*LANES + 2 + m``.
 
 .. list-table:: TAP instructions (4-bit IR)
    :header-rows: 1
@@ -566,7 +568,7 @@ at ``4l + b``), bits 17:16 event buffer, bits 21:18 record macros
      - 1 bit, the BIST request
    * - 1001
      - MBIST_STATUS
-     - 23 bits read-only: [0] done, [22:1] fail bits
+     - ``4*LANES + 7`` bits read-only: [0] done, then the fail bits
    * - 1111
      - BYPASS
      - 1 bit

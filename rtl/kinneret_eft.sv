@@ -2,7 +2,7 @@
 module kinneret_eft
   import eft_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   // EVENT INPUT
   input  logic         evt_valid,
