@@ -80,8 +80,9 @@ Event input
 A word is taken at a rising edge of core_clk with ``evt_valid`` and
 ``evt_ready`` both high. ``evt_ready`` comes from a flop and does not depend on
 ``evt_valid`` in the same cycle. It is low during a core reset, while memory
-BIST runs, and after a core reset until the configuration copy has arrived.
-Otherwise it is low only when the event buffer is full. Events must come in
+BIST runs, and after a core reset or ``hresetn`` until the configuration copy
+has arrived (STATUS bit 24). Otherwise it is low only when the event buffer is
+full. Events must come in
 non-decreasing timestamp order modulo 2^32; the block does not check it.
 
 Track updates
@@ -99,7 +100,11 @@ AHB-Lite slave
 The slave answers with zero wait states except for the cases below. An access
 with ``hsel`` low, ``htrans`` IDLE or BUSY is ignored. ``hresetn`` is used in
 the hclk domain without a synchronizer, so a transfer whose address phase is
-in the first cycle after ``hresetn`` rises is served normally.
+in the first cycle after ``hresetn`` rises is served normally. For ID and the
+configuration registers that holds at once. SEED, RETIRE, STATUS and ACTIVE*
+need the crossings, which leave reset through a handshake, and end in ERROR
+for about 7 hclk cycles after ``hresetn`` rises and about 4 after the core
+reset ends.
 
 Where requests meet
 -------------------
@@ -119,6 +124,10 @@ Where requests meet
    * - RETIRE write while the previous host retirement has not reached the
        core
      - wait states until it has; then accepted
+   * - SEED write completing with OKAY in the 2 or 3 hclk cycles before hclk
+       sees a core reset
+     - the seed can be lost, because the two clocks are unrelated; no seed is
+       ever replayed or invented
    * - SEED write and the core taking the last queued seed in the same cycle
      - both happen; the queue level read later reflects both
    * - STATUS read and a change of the core state in the same cycle
@@ -142,7 +151,8 @@ Where requests meet
    * - BIST start and traffic
      - the core enters reset: events in the buffer, open batches and every track
        are lost, ``evt_ready`` and ``upd_valid`` fall, and AHB accesses that need
-       the core end in ERROR until BIST ends and the configuration copy has
+       the core end in ERROR until the crossings leave reset after BIST;
+       ``evt_ready`` rises a few cycles later, once the configuration copy has
        arrived
    * - TAP reset and BIST
      - a TAP reset clears the request and never starts a run; a run in progress
