@@ -32,6 +32,7 @@ ADDR_RETIRE = 0x024
 ADDR_STATUS = 0x028
 ADDR_ACTIVE0 = 0x02C
 
+LANES = 2
 TRACKS_PER_LANE = 16
 SEED_QUEUE_DEPTH = 8
 BATCH_CAP = 64
@@ -149,7 +150,7 @@ class Accumulator:
 
 
 class Tracker:
-    def __init__(self, lanes=4):
+    def __init__(self, lanes=LANES):
         self.lanes = lanes
         self.slots = TRACKS_PER_LANE * lanes
 
@@ -666,7 +667,7 @@ def split_stimulus(word):
     return (word >> 192) & 0xFF, (word >> 160) & 0xFFFFFFFF, (word >> 128) & 0xFFFFFFFF, word & ((1 << 128) - 1)
 
 
-def replay(stimulus, lanes=4):
+def replay(stimulus, lanes=LANES):
     """Run a stimulus list through the model; return the update words and any register or idle faults."""
     tracker = Tracker(lanes)
     words = []

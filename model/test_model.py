@@ -26,10 +26,10 @@ def seeded(centres, **registers):
 class RegisterTests(unittest.TestCase):
     def test_reset_values(self):
         tracker = model.Tracker()
-        self.assertEqual(tracker.ahb_read(model.ADDR_ID), 0x45465404)
+        self.assertEqual(tracker.ahb_read(model.ADDR_ID), 0x45465400 + model.LANES)
         self.assertEqual(tracker.ahb_read(model.ADDR_BATCH), 0x10)
         self.assertEqual(tracker.ahb_read(model.ADDR_WINDOW), 0x00041000)
-        for address in (model.ADDR_CTRL, model.ADDR_TIMEOUT, model.ADDR_RESID, 0x018, 0x034):
+        for address in (model.ADDR_CTRL, model.ADDR_TIMEOUT, model.ADDR_RESID, 0x018, 0x030, 0x034):
             self.assertEqual(tracker.ahb_read(address), 0)
 
     def test_batch_size_clamp(self):
@@ -40,7 +40,7 @@ class RegisterTests(unittest.TestCase):
         self.assertEqual(tracker.config.batch_size, 64)
 
     def test_seed_queue_full(self):
-        tracker, _ = seeded([(40 + 32 * (slot % 8), 40 + 32 * (slot // 8)) for slot in range(64)])
+        tracker, _ = seeded([(40 + 32 * (slot % 8), 40 + 32 * (slot // 8)) for slot in range(model.Tracker().slots)])
         for index in range(8):
             self.assertEqual(tracker.ahb_write(model.ADDR_SEED, 1000 + index), 0)
         self.assertEqual(tracker.ahb_write(model.ADDR_SEED, 2000), 1)
@@ -62,9 +62,9 @@ class WordTests(unittest.TestCase):
 
 class TrackManagerTests(unittest.TestCase):
     def test_overlapping_seeds_spread_over_lanes(self):
-        _, words = seeded([(108, 108)] * 6 + [(300, 300)])
+        _, words = seeded([(108, 108)] * 4 + [(300, 300)])
         slots = [model.unpack_word(word)['slot'] for word in words]
-        self.assertEqual(slots, [0, 16, 32, 48, 1, 2, 3])
+        self.assertEqual(slots, [0, 16, 1, 2, 3])
         fields = model.unpack_word(words[0])
         self.assertEqual((fields['kind'], fields['gen'], fields['px'], fields['py']), (model.KIND_SEED, 1, 1728, 1728))
 
