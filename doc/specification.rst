@@ -450,7 +450,7 @@ and unmapped addresses read 0 and ignore writes with OKAY.
    * - 0x030
      - ACTIVE1
      - RO
-     - active mask, slots 63:32
+     - active mask, slots 63:32 (mapped only when LANES is 3 or more)
    * - 0x034
      - ACTIVE2
      - RO
@@ -600,6 +600,8 @@ branch in test mode.
      - event buffer, match stage, reset synchronizers, lane 0; the AHB slave
        on the hclk root
    * - G1
-     - lanes 1 and 2, memory BIST controller
+     - lane 1 (and lane 2 when it exists), memory BIST controller
    * - G2
-     - lane 3 (and lane 4 at LANES = 5), solver, track manager, update output
+     - lanes 3 and 4 when they exist, solver, track manager, update output
+
+At LANES = 2, G2 holds the east strip alone.
