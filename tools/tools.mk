@@ -1,0 +1,47 @@
+# SYNTHESIS
+SYNTH_THREADS ?= 4
+synthesis_inputs = tools/synth.tcl tools/tools.mk
+synthesis_version := $(shell gatesyn --version 2>/dev/null)
+
+# $(1) is the output folder.
+define synthesize
+gatesyn --version > $(1)/version.txt
+gatesyn tools/synth.tcl $(1) $(LANES) $(SYNTH_THREADS) > $(1)/synth.log 2>&1
+endef
+
+# EQUIVALENCE
+# The checker refuses links and inputs in its working folder, so it runs in the real folder with
+# the netlist, the reference and the stages one level below. $(1) is the synthesis folder.
+LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+equivalence_libraries = $(foreach flavour,RVT LVT SLVT,\
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(flavour)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(flavour)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavour)_SS_nldm_211120.lib.gz) \
+  $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeregfile_128x64.lib
+comma = ,
+empty =
+space = $(empty) $(empty)
+equivalence_list = $(subst $(space),$(comma)$(space),$(foreach lib,$(strip $(equivalence_libraries)),'$(lib)'))
+
+define check_equivalence
+rm -rf $(1)/equiv
+mkdir -p $(1)/equiv/in
+cp $(1)/kinneret_eft.v $(1)/reference.v $(1)/reference.v.boxes $(1)/equiv/in/
+cp -r $(1)/stages $(1)/equiv/in/stages
+sed "s#@LIBERTY@#$(equivalence_list)#" tools/equiv.yaml > $(1)/equiv/job.yaml
+cd $$(realpath $(1)/equiv) && eqcheck --version > version.txt && eqcheck --config job.yaml > run.log 2>&1; \
+  status=$$?; tail -n 3 run.log; exit $$status
+endef
+
+# PLACE AND ROUTE
+# The layout runs the stock flow and our hooks with this executable; pictures need the open tool's GUI.
+OPENROAD_EXE = $(shell command -v laypnr)
+PICTURE_EXE = $(shell command -v openroad)
+
+# TOOL CHECK
+tools-check:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
