@@ -1,4 +1,4 @@
-// Clock select for static mode signals.
+// Clock select for static mode signals, built from kit cells.
 module eft_clk_mux (
   input  logic clk0,
   input  logic clk1,
@@ -6,7 +6,21 @@ module eft_clk_mux (
   output logic clk_out
 );
 
-  // The selects change only while both clocks are low, so a plain mux cannot cut a pulse.
-  assign clk_out = sel ? clk1 : clk0;
+  logic sel_n;
+
+  // Kit cells keep the select visible to timing, so case analysis on sel cuts the other clock.
+  // The selects change only while both clocks are low, so the mux cannot cut a pulse.
+  INVx1_ASAP7_75t_R u_sel_inv (
+    .A (sel),
+    .Y (sel_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_mux (
+    .A1 (clk1),
+    .A2 (sel),
+    .B1 (clk0),
+    .B2 (sel_n),
+    .Y  (clk_out)
+  );
 
 endmodule
