@@ -1,0 +1,44 @@
+.DEFAULT_GOAL := ci
+LANES ?= 2
+SIGNOFF_JOBS ?= 4
+
+include tools/tools.mk
+-include flow/flow.mk
+
+.PHONY: synth equiv early bench ci FORCE
+.DELETE_ON_ERROR:
+
+# SYNTHESIS
+SYNTH_DIR = build/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/kinneret_eft.v
+SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv) $(wildcard constraints/*.sdc)) $(synthesis_inputs)
+SYNTH_HASH := $(shell (echo LANES=$(LANES) $(synthesis_version); sha256sum $(SYNTH_INPUTS)) | sha256sum | cut -c1-16)
+
+synth: $(SYNTH_NETLIST)
+
+# The stamp changes only when the inputs' content does, so a fresh checkout does not resynthesize
+# a netlist that is already built from the same files.
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@echo $(SYNTH_HASH) | cmp -s - $@ || echo $(SYNTH_HASH) > $@
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_DIR)/stages
+	$(call synthesize,$(SYNTH_DIR))
+
+# EQUIVALENCE
+equiv: $(SYNTH_NETLIST)
+	$(call check_equivalence,$(SYNTH_DIR))
+
+# LAYOUT
+# The layout starts from the synthesized netlist, so a change of the RTL reaches it.
+flow-inputs: $(SYNTH_NETLIST)
+
+# SIGN-OFF
+early: place
+	signoff run -j $(SIGNOFF_JOBS) signoff/kinneret_eft.toml --early $(FLOW_BUILD)/placed.def
+
+bench:
+	signoff run -j $(SIGNOFF_JOBS) signoff/kinneret_eft.toml --only lock,design,bench --out build/signoff-bench
+
+ci: bench equiv early
