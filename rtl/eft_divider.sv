@@ -116,13 +116,23 @@ module eft_divider #(
   end
 
   // RESULT OF THE COPY THAT FINISHED
+  // The result is registered once more so that it leaves the divider from a flop, a cycle after the
+  // last step, and the copy mux stays off the user's path.
+  logic [QUOT_W-1:0] finished_quotient;
+  logic              finished_overflow;
+
   always_comb begin
-    quotient = '0;
-    overflow = 1'b0;
+    finished_quotient = '0;
+    finished_overflow = 1'b0;
     for (int c = 0; c < COPIES; c++) begin
-      quotient = quotient | (digits[c] & {QUOT_W{done[c]}});
-      overflow = overflow | (too_big[c] & done[c]);
+      finished_quotient = finished_quotient | (digits[c] & {QUOT_W{done[c]}});
+      finished_overflow = finished_overflow | (too_big[c] & done[c]);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    quotient <= finished_quotient;
+    overflow <= finished_overflow;
   end
 
 endmodule

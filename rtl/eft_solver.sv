@@ -38,7 +38,7 @@ module eft_solver
   localparam int INDEX_W = $clog2(SLOTS);
   localparam int REQUESTERS = LANES + 1;
   localparam int REQUEST_W = $clog2(REQUESTERS);
-  localparam int STAGES = 8;
+  localparam int STAGES = 9;
   localparam int CREDITS = 8;                 // depth of the update FIFO
 
   localparam logic [1:0] ITEM_BATCH  = 2'd0;
@@ -123,7 +123,7 @@ module eft_solver
 
   // Every item is accepted in phase 0 and each later step happens at a fixed phase, so the multipliers
   // and the divider copies can be shared between items without any scheduling. The record write and
-  // the update word come 35 cycles after acceptance, and the same slot can be taken again a cycle later.
+  // the update word come 39 cycles after acceptance, and the same slot can be taken again a cycle later.
   logic [1:0] phase;
 
   always_ff @(posedge clk) begin
@@ -301,6 +301,10 @@ module eft_solver
   record_t     rec;
   // verilator lint_on UNUSEDSIGNAL
   logic [16:0] reciprocal;
+  logic [18:0] centroid_x_low;              // Su times the reciprocal's lower 9 bits
+  logic [17:0] centroid_x_high;
+  logic [18:0] centroid_y_low;
+  logic [17:0] centroid_y_high;
   logic [26:0] centroid_x;
   logic [26:0] centroid_y;
 
@@ -309,15 +313,22 @@ module eft_solver
   logic [SLOTS-1:0] written;
   logic             slot_written;
 
+  // The reciprocal is looked up beside the batch in phase 0, so the multiply gets two cycles.
   always_ff @(posedge clk) begin
+    if (phase == 2'd0) begin
+      reciprocal <= RECIPROCAL[17*chosen_batch.n[5:0] +: 17];
+    end
     if (phase == 2'd1) begin
-      reciprocal <= RECIPROCAL[17*in_batch.n[5:0] +: 17];
       slot_written <= written[in_slot[INDEX_W-1:0]];
+      centroid_x_low <= in_batch.su * reciprocal[8:0];
+      centroid_x_high <= in_batch.su * reciprocal[16:9];
+      centroid_y_low <= in_batch.sv * reciprocal[8:0];
+      centroid_y_high <= in_batch.sv * reciprocal[16:9];
     end
     if (phase == 2'd2) begin
       rec <= record_t'(read_data & {256{slot_written}});
-      centroid_x <= 27'(in_batch.su * reciprocal);
-      centroid_y <= 27'(in_batch.sv * reciprocal);
+      centroid_x <= 27'(centroid_x_low) + {centroid_x_high, 9'b0};
+      centroid_y <= 27'(centroid_y_low) + {centroid_y_high, 9'b0};
     end
   end
 
@@ -464,9 +475,14 @@ module eft_solver
   // NORMALISATION
   // The difference register holds det in phase 3, nx in phase 0 and ny in phase 1.
   logic        det_positive;
-  logic [4:0]  shift;
+  logic [4:0]  shift_low;                   // numerator bits 20:0
+  logic [4:0]  shift_high;                  // numerator bits 41:21
+  logic [4:0]  shift_divisor;
   logic [45:0] det_held;
+  logic [30:0] divisor_coarse;              // det shifted by multiples of 8
   logic [23:0] divisor;
+  logic [20:0] numerator_low;
+  logic [20:0] numerator_high;
   logic [41:0] numerator_shifted;
   logic [41:0] numerator_abs;
   logic        numerator_negative;
@@ -484,19 +500,30 @@ module eft_solver
     det_shift = (length > 24) ? 5'(length - 24) : 5'd0;
   end
 
+  // The shift amount is held in three copies to split the select fan-out of the shifters. The
+  // copies are equal on purpose and must not be merged. The divisor has two cycles and is shifted in
+  // two steps.
+  assign numerator_low = 21'($signed(difference[41:0]) >>> shift_low);
+  assign numerator_high = 21'(($signed(difference[41:0]) >>> shift_high) >> 21);
+
   always_ff @(posedge clk) begin
     if (phase == 2'd3) begin
       det_positive <= !difference[46] && (difference != '0);
-      shift <= det_shift;
+      shift_low <= det_shift;
+      shift_high <= det_shift;
+      shift_divisor <= det_shift;
       det_held <= difference[45:0];
     end
     if (phase == 2'd0) begin
-      divisor <= 24'(det_held >> shift);
+      divisor_coarse <= 31'(det_held >> {shift_divisor[4:3], 3'b0});
+    end
+    if (phase == 2'd1) begin
+      divisor <= 24'(divisor_coarse >> shift_divisor[2:0]);
     end
     if (phase == 2'd2) begin
       negative_x_held <= numerator_negative;
     end
-    numerator_shifted <= $signed(difference[41:0]) >>> shift;
+    numerator_shifted <= {numerator_high, numerator_low};
     numerator_negative <= numerator_shifted[41];
     numerator_abs <= numerator_shifted[41] ? 42'(-numerator_shifted) : numerator_shifted;
   end
@@ -538,12 +565,14 @@ module eft_solver
 
   assign magnitude_x = (overflow_x || quotient_x[15]) ? 15'h7fff : quotient_x[14:0];
   assign magnitude_y = (overflow_y || quotient_y[15]) ? 15'h7fff : quotient_y[14:0];
-  assign solved_vx = ctx[3].negative_x ? -{1'b0, magnitude_x} : {1'b0, magnitude_x};
+  assign solved_vx = ctx[4].negative_x ? -{1'b0, magnitude_x} : {1'b0, magnitude_x};
   assign solved_vy = ctx[4].negative_y ? -{1'b0, magnitude_y} : {1'b0, magnitude_y};
   assign solved_vy_negated = ctx[4].negative_y ? {1'b0, magnitude_y} : -{1'b0, magnitude_y};
 
+  // The dividers' results come from flops, vx in phase 0 and vy in phase 1. The dot product takes
+  // both in phase 2.
   always_ff @(posedge clk) begin
-    if (phase == 2'd0) begin
+    if (phase == 2'd1) begin
       if ((ctx[4].kind == ITEM_BATCH) && ctx[4].det_positive) begin
         vy_value <= solved_vy;
         vy_negated <= solved_vy_negated;
@@ -560,18 +589,22 @@ module eft_solver
   // verilator lint_off UNUSEDSIGNAL
   logic [47:0] residual_signed;
   // verilator lint_on UNUSEDSIGNAL
+  logic [34:0] residual_held;
+  logic        residual_negative;
   logic [11:0] quotient_res;
   logic        overflow_res;
-  logic [11:0] final_res;
 
   assign residual_signed = {25'b0, ctx[5].sw, 14'b0} - 48'(difference);
 
   always_ff @(posedge clk) begin
     if (phase == 2'd2) begin
-      residual_numerator <= residual_signed[47] ? '0 : residual_signed[34:0];
+      residual_held <= residual_signed[34:0];
+      residual_negative <= residual_signed[47];
       residual_divisor <= {ctx[5].sw, 2'b00};
     end
   end
+
+  assign residual_numerator = residual_held & {35{!residual_negative}};
 
   // A zero divisor always overflows, which gives 4095 for Sw = 0.
   eft_divider #(.COPIES(2), .HIGH_W(23), .DEN_W(11), .QUOT_W(12)) u_divide_res (
@@ -586,21 +619,23 @@ module eft_solver
   );
 
   // DECISION
-  // Taken in phase 2, a cycle ahead of the record write, to keep the compares off the word path.
+  // The residual goes into the last stage with the phase 3 shift, and the compares are taken from
+  // there in phase 0, so neither the divider nor the thresholds reach the word path.
   logic        solved;
   logic [11:0] res_value;
+  logic        last_solved;
   logic        retire_by_residual;
   logic        split_wanted;
 
   assign solved = (ctx[7].kind == ITEM_BATCH) && ctx[7].det_positive;
   assign res_value = !solved ? ctx[7].res : overflow_res ? 12'd4095 : quotient_res;
+  assign last_solved = (ctx[8].kind == ITEM_BATCH) && ctx[8].det_positive;
 
   always_ff @(posedge clk) begin
-    if (phase == 2'd2) begin
-      final_res <= res_value;
-      retire_by_residual <= solved && (cfg.resid_retire != '0) && (res_value >= cfg.resid_retire);
-      split_wanted <= solved && ((cfg.resid_retire == '0) || (res_value < cfg.resid_retire))
-                      && (cfg.resid_split != '0) && (res_value >= cfg.resid_split);
+    if (phase == 2'd0) begin
+      retire_by_residual <= last_solved && (cfg.resid_retire != '0) && (ctx[8].res >= cfg.resid_retire);
+      split_wanted <= last_solved && ((cfg.resid_retire == '0) || (ctx[8].res < cfg.resid_retire))
+                      && (cfg.resid_split != '0) && (ctx[8].res >= cfg.resid_split);
     end
   end
 
@@ -635,13 +670,14 @@ module eft_solver
       ctx[2].det_positive <= det_positive;
       ctx[2].negative_x <= negative_x_held;
       ctx[2].negative_y <= numerator_negative;
-      if ((ctx[3].kind == ITEM_BATCH) && ctx[3].det_positive) begin
-        ctx[4].vx <= solved_vx;
-      end
       ctx[5].vy <= vy_value;
       ctx[7].rebase <= far_away;
       ctx[7].new_ox <= clamped_x;
       ctx[7].new_oy <= clamped_y;
+      ctx[8].res <= res_value;
+    end
+    if ((phase == 2'd0) && (ctx[4].kind == ITEM_BATCH) && ctx[4].det_positive) begin
+      ctx[4].vx <= solved_vx;
     end
   end
 
@@ -679,7 +715,7 @@ module eft_solver
     record_next.oy = oy_next;
     record_next.ox = ox_next;
     record_next.gen = gen_next;
-    record_next.res = final_res;
+    record_next.res = last.res;
     record_next.vy = last.vy;
     record_next.vx = last.vx;
     record_next.py = last.py;
@@ -702,7 +738,7 @@ module eft_solver
     word.slot = last.slot;
     word.gen = gen_next;
     word.count = last.count;
-    word.res = (last.kind == ITEM_SPLIT) ? 12'(last.extra) : final_res;
+    word.res = (last.kind == ITEM_SPLIT) ? 12'(last.extra) : last.res;
     word.vy = last.vy;
     word.vx = last.vx;
     word.py = last.py;
