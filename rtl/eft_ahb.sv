@@ -371,14 +371,18 @@ module eft_ahb
   end
 
   // STATUS SNAPSHOT, HCLK SIDE
+  // The bus is captured unchanged and counted one hclk cycle later, because the
+  // crossing is bounded to one core period. The other STATUS fields wait with
+  // the count so that a STATUS read always shows one snapshot.
   logic                     snap_request_sync;
   logic                     snap_seen;
   logic [SLOTS-1:0]         status_mask;
+  logic [13:0]              snap_fields;    // loaded, seed and event buffer levels
   logic [8:0]               status_evbuf;
   logic [3:0]               status_seed;
   logic                     status_loaded;
   logic [COUNT_W-1:0]       status_count;
-  logic [COUNT_W-1:0]       snap_count;
+  logic [COUNT_W-1:0]       mask_count;
 
   eft_sync u_sync_snap_request (
     .clk (hclk),
@@ -387,25 +391,33 @@ module eft_ahb
     .q   (snap_request_sync)
   );
 
+  always_ff @(posedge hclk) begin
+    if (hclk_xrst) begin
+      snap_seen <= 1'b0;
+      snap_fields <= '0;
+      status_mask <= '0;
+    end else if (snap_request_sync != snap_seen) begin
+      snap_seen <= snap_request_sync;
+      {snap_fields, status_mask} <= snap_bus;
+    end
+  end
+
   always_comb begin
-    snap_count = '0;
+    mask_count = '0;
     for (int i = 0; i < SLOTS; i++) begin
-      snap_count = snap_count + COUNT_W'(snap_bus[i]);
+      mask_count = mask_count + COUNT_W'(status_mask[i]);
     end
   end
 
   always_ff @(posedge hclk) begin
     if (hclk_xrst) begin
-      snap_seen <= 1'b0;
-      status_mask <= '0;
       status_evbuf <= '0;
       status_seed <= '0;
       status_loaded <= 1'b0;
       status_count <= '0;
-    end else if (snap_request_sync != snap_seen) begin
-      snap_seen <= snap_request_sync;
-      {status_loaded, status_seed, status_evbuf, status_mask} <= snap_bus;
-      status_count <= snap_count;
+    end else begin
+      {status_loaded, status_seed, status_evbuf} <= snap_fields;
+      status_count <= mask_count;
     end
   end
 

@@ -27,52 +27,37 @@ module eft_evbuf
   localparam int SKID = 3;
 
   // INPUT REGISTER
-  logic        push;
+  // The port word is taken without an enable, so evt_valid reaches only the
+  // in_valid flop in the cycle it arrives.
   logic        in_valid;
   logic [56:0] in_word;
-
-  assign push = evt_valid && evt_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       in_valid <= 1'b0;
     end else begin
-      in_valid <= push;
+      in_valid <= evt_valid && evt_ready;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push) begin
-      in_word <= evt_data[56:0];
-    end
+    in_word <= evt_data[56:0];
   end
 
   // OCCUPANCY AND READY
-  // used counts the input register and the words still in the macros, the
-  // ones that need a macro entry. evt_ready is computed for the next cycle as
-  // if that cycle brings a word.
+  // stored counts the words in the macros. evt_ready must not depend on
+  // evt_valid, so a word is assumed taken in every cycle that evt_ready is
+  // high. A read issued in the same cycle is not counted, to keep the read
+  // logic off this path, so the buffer can look one word fuller than it is.
   logic       read_issue;
-  logic [8:0] used;
-  logic [8:0] used_next;
   logic [8:0] stored;
   logic       stored_any;
 
-  always_comb begin
-    used_next = used;
-    if (push && !read_issue) begin
-      used_next = used + 9'd1;
-    end else if (!push && read_issue) begin
-      used_next = used - 9'd1;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      used <= '0;
       evt_ready <= 1'b0;
     end else begin
-      used <= used_next;
-      evt_ready <= accept && (used_next < 9'(DEPTH));
+      evt_ready <= accept && ((stored + 9'(in_valid) + 9'(evt_ready)) < 9'(DEPTH));
     end
   end
 
@@ -190,9 +175,9 @@ module eft_evbuf
   always_ff @(posedge clk) begin
     if (rst) begin
       level <= '0;
-    end else if (push && !pop) begin
+    end else if (in_valid && !pop) begin
       level <= level + 9'd1;
-    end else if (!push && pop) begin
+    end else if (!in_valid && pop) begin
       level <= level - 9'd1;
     end
   end

@@ -36,6 +36,8 @@ module eft_trackmgr
   typedef enum logic [2:0] {
     IDLE,
     PICK,
+    BOUNDS,
+    COMPARE,
     OVERLAP,
     PLACE,
     SEND
@@ -52,7 +54,7 @@ module eft_trackmgr
   request_t  kind;
   logic   sent;
 
-  assign sent = (state == SEND) && cmd_ready;
+  assign sent = cmd_valid && cmd_ready;
 
   // SLOT STATES
   // busy runs from the seed command to the solver's NOTE_FREED, and retiring
@@ -225,30 +227,43 @@ module eft_trackmgr
   assign seed_y = seed_origin(seed_data[23:12]);
 
   // PLACEMENT
-  // Patches overlap when both origin distances are below 16.
-  function automatic logic close_by(input logic [11:0] a, input logic [11:0] b);
-    logic [12:0] diff;
-    diff = {1'b0, a} - {1'b0, b};
-    return (diff[12:4] == '0) || ((diff[12:4] == '1) && (diff[3:0] != '0));
+  // Patches overlap when both origin distances are below 16. The target's
+  // neighbouring 16-pixel blocks are registered a cycle ahead (below and above,
+  // with a ninth bit that no origin matches at the edges), so the slot compare
+  // has no carry chain.
+  function automatic logic close_by(input logic [11:0] target, input logic [8:0] below,
+                                    input logic [8:0] above, input logic [11:0] origin);
+    logic [8:0] block;
+    block = {1'b0, origin[11:4]};
+    return (block == {1'b0, target[11:4]})
+           || ((block == below) && (target[3:0] < origin[3:0]))
+           || ((block == above) && (origin[3:0] < target[3:0]));
   endfunction
 
   logic [11:0]      target_x;
   logic [11:0]      target_y;
+  logic [8:0]       below_x;
+  logic [8:0]       below_y;
+  logic [8:0]       above_x;
+  logic [8:0]       above_y;
   logic [LANES-1:0] exclude;                 // parent lane of a split
+  logic [SLOTS-1:0] near;                    // active tracks whose patch overlaps the target
+  logic [SLOTS-1:0] near_now;
   logic [LANES-1:0] lane_overlap;
   logic [LANES-1:0] lane_free;
   logic [LANES-1:0] overlap_now;
   logic [LANES-1:0] free_now;
 
+  // The slot compares and the lane reduction take one cycle each, because the
+  // 64 comparator pairs behind the wide target fan-out fill a core cycle alone.
   always_comb begin
+    for (int t = 0; t < SLOTS; t++) begin
+      near_now[t] = track_active[t]
+                    && close_by(target_x, below_x, above_x, origin_x[t])
+                    && close_by(target_y, below_y, above_y, origin_y[t]);
+    end
     for (int l = 0; l < LANES; l++) begin
-      overlap_now[l] = 1'b0;
-      for (int k = 0; k < 16; k++) begin
-        overlap_now[l] = overlap_now[l]
-                         || (track_active[16*l + k]
-                             && close_by(target_x, origin_x[16*l + k])
-                             && close_by(target_y, origin_y[16*l + k]));
-      end
+      overlap_now[l] = |near[16*l +: 16];
       free_now[l] = !(&busy[16*l +: 16]);
     end
   end
@@ -284,9 +299,12 @@ module eft_trackmgr
   end
 
   // COMMAND SEQUENCE
+  // cmd_valid is its own flop, equal to state SEND, to keep the state decode
+  // off the cmd_ready paths into the slot tables.
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
+      cmd_valid <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -296,22 +314,31 @@ module eft_trackmgr
         end
         PICK: begin
           if (((kind == REQUEST_SEED) && seed_valid) || ((kind == REQUEST_SPLIT) && choice_live)) begin
-            state <= OVERLAP;
+            state <= BOUNDS;
           end else if (((kind == REQUEST_HOST) || (kind == REQUEST_IDLE)) && choice_live) begin
             state <= SEND;
+            cmd_valid <= 1'b1;
           end else begin
             state <= IDLE;
           end
+        end
+        BOUNDS: begin
+          state <= COMPARE;
+        end
+        COMPARE: begin
+          state <= OVERLAP;
         end
         OVERLAP: begin
           state <= PLACE;
         end
         PLACE: begin
           state <= (lane_candidates != '0) ? SEND : IDLE;
+          cmd_valid <= (lane_candidates != '0);
         end
         default: begin
           if (cmd_ready) begin
             state <= IDLE;
+            cmd_valid <= 1'b0;
           end
         end
       endcase
@@ -341,6 +368,15 @@ module eft_trackmgr
           default: cmd.op <= CMD_RETIRE;
         endcase
       end
+      BOUNDS: begin
+        below_x <= {1'b0, target_x[11:4]} - 9'd1;
+        below_y <= {1'b0, target_y[11:4]} - 9'd1;
+        above_x <= {1'b0, target_x[11:4]} + 9'd1;
+        above_y <= {1'b0, target_y[11:4]} + 9'd1;
+      end
+      COMPARE: begin
+        near <= near_now;
+      end
       OVERLAP: begin
         lane_overlap <= overlap_now;
         lane_free <= free_now;
@@ -355,8 +391,6 @@ module eft_trackmgr
       end
     endcase
   end
-
-  assign cmd_valid = (state == SEND);
 
   // The head is popped in the cycle the solver takes its seed.
   assign seed_pop = sent && (kind == REQUEST_SEED) && seed_valid;
