@@ -82,7 +82,7 @@ A word is taken at a rising edge of core_clk with ``evt_valid`` and
 ``evt_valid`` in the same cycle. It is low during a core reset, while memory
 BIST runs, and after a core reset or ``hresetn`` until the configuration copy
 has arrived (STATUS bit 24). Otherwise it is low only when the event buffer is
-full. Events must come in
+full, or one cycle early when a word is being read out as the last place fills. Events must come in
 non-decreasing timestamp order modulo 2^32; the block does not check it.
 
 Track updates
@@ -131,7 +131,7 @@ Where requests meet
    * - SEED write and the core taking the last queued seed in the same cycle
      - both happen; the queue level read later reflects both
    * - STATUS read and a change of the core state in the same cycle
-     - the order is free; STATUS shows a snapshot at most about 12 hclk cycles
+     - the order is free; STATUS shows a snapshot at most about 13 hclk cycles
        old
    * - Configuration write and events in flight
      - the order is free; the new values apply from one event on, within about

@@ -463,7 +463,7 @@ the first copy has arrived (STATUS bit 24).
 
 Status registers read snapshots that the core sends to the hclk domain
 through a second handshake, one snapshot after another. A snapshot is at most
-about 12 hclk cycles old.
+about 13 hclk cycles old.
 
 ERROR responses (two cycles, as AHB-Lite requires) are given to any access of
 SEED, RETIRE, STATUS and ACTIVE* while the core is in reset (``core_rst_n``
