@@ -46,6 +46,7 @@
       "+test=stall",
       "+test=retire",
       "+test=random",
+      "+test=slots",
       "+test=ahb",
       "+test=resets",
       "+test=mbist",

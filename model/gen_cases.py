@@ -534,8 +534,173 @@ def random_case():
     case.finish()
 
 
+# SLOTS
+def slots_case():
+    case = Case('slots')
+    rng = random.Random(707)
+    case.configure(size=16, window=4096, shift=4)
+    far = (3900, 3900)
+    ts = 0x00300000
+    case.idle()
+
+    def active(slot):
+        return case.model.records[slot].active
+
+    def origin(slot):
+        record = case.model.records[slot]
+        return record.ox, record.oy
+
+    def tick(step=2):
+        nonlocal ts
+        ts += step
+        return ts
+
+    def feed(slot, count, step=2):
+        ox, oy = origin(slot)
+        for _ in range(count):
+            case.event(ox + rng.randint(5, 10), oy + rng.randint(5, 10), tick(step), rng.randrange(2))
+
+    def elsewhere(step=2):
+        case.event(far[0] + rng.randint(0, 100), far[1] + rng.randint(0, 100), tick(step))
+
+    def slot_of_last_seed():
+        for word in reversed(case.expected):
+            if word >> 126 in (1, 3):
+                return (word >> 116) & 0x7F
+        return None
+
+    case.event(*far, ts)
+    case.idle()
+
+    # FULL TABLE
+    # Lane 0 holds a far grid, lane 1 a grid with 64-pixel spacing, so probes meet one track only.
+    lane0 = [(2400 + 64 * (n % 4), 2400 + 64 * (n // 4)) for n in range(16)]
+    lane1 = [(1003 + 96 * (n % 4), 1000 + 96 * (n // 4)) for n in range(16)]
+    case.seeds([(ox + 8, oy + 8) for ox, oy in lane0 + lane1])
+    assert [origin(slot) for slot in range(SLOTS)] == lane0 + lane1
+
+    # TIMEOUT AFTER A CLEAR
+    # Slot 22 goes quiet, is retired and seeded again; its inactivity time must restart at the clear.
+    case.write(ADDR_TIMEOUT, 3000)
+    case.idle()
+    others = [slot for slot in range(SLOTS) if slot != 22]
+    for _ in range(8):
+        for slot in range(SLOTS):
+            feed(slot, 1)
+    quiet_since = ts
+    while ts < quiet_since + 1500:
+        feed(rng.choice(others), 1, 4)
+    case.host_retire(22)
+    case.idle()
+    case.seed(1003 + 96 * 2 + 40 + 8, 1000 + 96 + 40 + 8)
+    case.idle()
+    assert active(22) and slot_of_last_seed() == 22
+    while ts < quiet_since + 4000:
+        for slot in others:
+            feed(slot, 1, 4)
+    assert active(22)
+    case.write(ADDR_TIMEOUT, 0)
+    case.idle()
+
+    # OVERLAP AT THE EDGES
+    # Lane 0 is emptied and lane 1 keeps one free slot. Each probe is a pair of equal seeds: the
+    # first takes lane 0, and the second goes to lane 1 exactly when lane 1 holds no overlapping track.
+    for slot in range(16):
+        case.host_retire(slot)
+    case.idle()
+    case.host_retire(29)
+    case.idle()
+
+    def probe(slot, dox, doy):
+        ox, oy = origin(slot)
+        case.seeds([(ox - dox + 8, oy - doy + 8)] * 2)
+        placed = [(word >> 116) & 0x7F for word in case.expected[-2:]]
+        expected_lane = 0 if abs(dox) < 16 and abs(doy) < 16 else 1
+        assert placed[0] < 16 and placed[1] // 16 == expected_lane, (slot, dox, doy, placed)
+        for child in placed:
+            case.host_retire(child)
+        case.idle()
+
+    edges = (0, 15, 16, -15, -16)
+    for slot in (31, 17):
+        for dox in edges:
+            for doy in edges:
+                probe(slot, dox, doy)
+    for slot in (16, 22, 27, 30):
+        for dox, doy in ((15, -15), (-16, 3), (7, 16), (-15, 15), (-3, -16)):
+            probe(slot, dox, doy)
+
+    # SEEDS THAT MUST SEE EACH OTHER
+    # The second seed of the pair overlaps the first one in slot 29 before the solver's change
+    # for that slot comes back, so it sees slot 29 only through the track manager's own copy.
+    ax, ay = 1003 + 96 * 1 + 48, 1000 + 96 * 2 + 48
+    case.seed(ax + 8, ay + 10 + 8)
+    case.idle()
+    case.host_retire(30)
+    case.idle()
+    case.seed(ax + 8, ay + 8)
+    case.seed(ax + 8, ay + 8)
+    case.idle()
+    assert active(29) and origin(29) == (ax, ay) and origin(1) == (ax, ay)
+    for slot in (0, 1):
+        case.host_retire(slot)
+    case.idle()
+
+    # CLEAR OF A PARTIAL BATCH
+    # Five events wait in the open batch when the slot is retired; the next track in that slot
+    # must start from empty sums.
+    case.seed(300, 300)
+    case.idle()
+    assert active(0)
+    feed(0, 21)
+    case.host_retire(0)
+    case.idle()
+    case.seed(500, 300)
+    case.idle()
+    assert active(0) and origin(0) == (492, 292)
+    feed(0, 16)
+    case.idle()
+
+    # SCRUB WITH A SHORT WINDOW
+    # Pixels that age out under a 40-unit window are scrubbed, so they stay stale after the window
+    # is widened. Rows 5 and 9 are written across the 16-bit wrap of the timestamp.
+    ox, oy = origin(0)
+    case.write(ADDR_WINDOW, 40 | (2 << 16))
+    case.idle()
+    ts = (ts | 0xFFFF) + 1 - 200
+    for index in range(16):
+        case.event(ox + 4 + (index * 5) % 8, oy + (5 if index % 2 else 9), tick(30))
+    for _ in range(16):
+        case.event(ox + rng.randint(4, 11), oy + rng.choice((4, 5, 6, 8, 9, 10)), tick(3))
+    case.write(ADDR_WINDOW, 4096 | (2 << 16))
+    case.idle()
+    plane = Plane(rng, 1, low=5)
+    for sweep in range(3):
+        for stamp, u, v in plane.sweep(ts + 1):
+            ts = max(ts, stamp)
+            case.event(ox + u, oy + v, ts)
+    for _ in range(64):
+        case.event(ox + rng.randint(4, 11), oy + rng.choice((4, 5, 6, 8, 9, 10)), tick(3))
+    case.idle()
+
+    # AGE CLOSE JUST AFTER A BATCH OPENS
+    # The scan reaches each slot one event after the event that opened its batch.
+    case.write(ADDR_BATCH, 16 | (1000 << 8))
+    case.idle()
+    for slot in (0, 17, 31):
+        while case.model.count[slot]:
+            elsewhere(400)
+        while case.model.scan_index != (slot - 1) % SLOTS:
+            elsewhere(1)
+        feed(slot, 1, 1)
+        elsewhere(1)
+        for _ in range(SLOTS):
+            elsewhere(40)
+    case.finish()
+
+
 def main():
-    for build in (workload, stream, hazard, stall, retire, random_case):
+    for build in (workload, stream, hazard, stall, retire, random_case, slots_case):
         build()
 
 
