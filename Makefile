@@ -5,7 +5,7 @@ SIGNOFF_JOBS ?= 4
 include tools/tools.mk
 -include flow/flow.mk
 
-.PHONY: synth equiv early bench ci FORCE
+.PHONY: synth equiv early bench function model-test ci FORCE
 .DELETE_ON_ERROR:
 
 # SYNTHESIS
@@ -35,10 +35,20 @@ equiv: $(SYNTH_NETLIST)
 flow-inputs: $(SYNTH_NETLIST)
 
 # SIGN-OFF
+# A pending row turns a listed miss into SIGNOFF OPEN, which exits 0; anything else fails.
 early: place
-	signoff run -j $(SIGNOFF_JOBS) signoff/kinneret_eft.toml --early $(FLOW_BUILD)/placed.def
+	signoff run -j $(SIGNOFF_JOBS) signoff/kinneret_eft.toml --early $(FLOW_BUILD)/placed.def --out build/signoff-early
 
 bench:
 	signoff run -j $(SIGNOFF_JOBS) signoff/kinneret_eft.toml --only lock,design,bench --out build/signoff-bench
 
-ci: bench equiv early
+function:
+	signoff run -j $(SIGNOFF_JOBS) signoff/kinneret_eft.toml --only lock,design,bench,mutants --out build/signoff-function
+
+# MODEL
+model-test:
+	python3 -m unittest model.test_model
+
+# CONTINUOUS INTEGRATION
+ci: tools-check model-test function equiv check-floorplan check-floorplan-selftest early
+	@echo "ci: all checks passed"

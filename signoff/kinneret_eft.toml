@@ -15,3 +15,31 @@ model = ["models/fakeram7_64x256.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+# PORTS WITHOUT A BUDGET
+# Clocks, resets and static test pins need a driver and a load in every mode. In shift the
+# functional pins are held still by the tester.
+[[timing.port]]
+name = ["core_clk", "hclk", "tck", "core_rst_n", "trst_n", "test_mode", "scan_en", "scan_in*", "scan_out*"]
+modes = ["func", "mbist"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["core_clk", "hclk", "tck", "core_rst_n", "hresetn", "trst_n", "test_mode", "evt_valid", "evt_data*", "evt_ready", "upd_valid", "upd_data*", "upd_ready", "hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready", "hrdata*", "hreadyout", "hresp"]
+modes = ["shift"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
