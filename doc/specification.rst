@@ -605,3 +605,83 @@ branch in test mode.
      - lanes 3 and 4 when they exist, solver, track manager, update output
 
 At LANES = 2, G2 holds the east strip alone.
+
+Floorplan
+---------
+
+The outline follows the synthesized area. At LANES = 2 synthesis gives
+29,322 um2 (15,190 um2 of cells and 14,134 um2 of macros, run 01 and the
+placement run of commit ``3d46f4d``). At 62% starting utilization that asks for
+a core of 47,300 um2, which a 3:2 outline makes about 268 x 178 um (die
+272 x 183 um).
+
+- Each lane's four banks stand in two columns of two, abutted from the south
+  core edge (2 x 46.8 = 93.6 um). The west column is mirrored so that the pins
+  of every bank face the lane's logic channel between the columns, where the
+  write registers and the pixel merge sit. The plan's stack of four banks
+  (187.2 um) does not fit under a 178 um core, which is why the lane uses two
+  columns (run 03).
+- Lanes 0 and 1 run west to east, so dispatch flows east from the match stage
+  and batches flow east to the solver.
+- The event buffer macros stand at the west edge with pins facing east. The
+  record macros stand at the east edge with pins facing west, toward the
+  solver.
+- The band above the banks holds the AHB slave (west), the BIST controller
+  and the TAP, and the part of the lane logic that the channels cannot take.
+- Pins are placed by port name: event pins west, update pins east,
+  everything else north.
+
+The top reserves a third of the M7 tracks. We block vertical M7 bands of 64
+tracks (4.096 um) at a pitch of 192 tracks (12.288 um) across the whole die,
+from the floorplan on. Nothing of ours lies on M7 inside a band. Signals use M2
+to M7, and M8 and M9 carry power only.
+
+The grid has M1 and M2 rails, M5 and M6 straps over cells and macros, M7
+straps only in the gaps between the bands, and an M8 and M9 mesh of 1.6 um
+straps at a 10 um pitch. Bumps stand on a 50 um checkerboard, VDD and VSS
+alternating, and each feeds the M9 straps under its 16 um pad.
+
+Clocks and budgets
+------------------
+
+Each of the four clock roots gets its own tree. The SRAM clock pins hang on
+their lane's tree. The stagger delays are eight HB4xp67 cells each, at least
+270 ps at the fast corner (33.8 ps a stage from the fast Liberty), so G1 follows
+G2 and G0 follows G1 by more than 200 ps at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Derivation
+   * - core_clk period
+     - 833 ps
+     - 1.2 GHz
+   * - Setup uncertainty
+     - 25 ps core_clk and hclk, 100 ps tck
+     - specification's targets
+   * - Hold uncertainty
+     - 8 ps
+     - specification's targets
+   * - OCV
+     - 5% early and late, 10% on the macros
+     - the macros have a typical view only
+   * - Macro read
+     - 240 ps with derate
+     - 218 ps clock to output
+   * - Event input, update output
+     - 330 ps, 420 ps outside
+     - port budgets
+   * - Placed timing
+     - WNS no worse than -42 ps
+     - 5% of the period, before clock tree and routing
+   * - Row read-modify-write
+     - 3 cycles of the 5 allowed
+     - read, capture, scrub, write
+   * - Solver rate
+     - 1 item per 5 cycles
+     - two saturated lanes at the smallest batch need 1 in 16
+   * - Event buffer
+     - 256 events
+     - absorbs 256 cycles of a burst at the heaviest load
