@@ -29,8 +29,8 @@ module eft_hazard (
 
   // HOLDS
   input  logic        busy,                 // any job or close in the pipeline
-  input  logic        close_busy,
-  input  logic        handoff_full,
+  input  logic [6:0]  close_flight,         // closes in the lane pipeline, one bit per stage
+  input  logic [1:0]  handoff_used,
   output logic        clear_go,
   output logic        close_go
 );
@@ -97,8 +97,24 @@ module eft_hazard (
 
   // HOLDS
   // A clear waits for an empty pipeline because it rewrites row flags and sums that jobs
-  // in flight still update. A close waits until the hand-off register is certain to be free.
+  // in flight still update. A close goes only while the closes in flight and the batches
+  // waiting for the solver leave one of the two hand-off registers free for it.
+  logic flight_one;
+  logic flight_two;
+
+  always_comb begin
+    flight_two = 1'b0;
+    for (int i = 0; i < 7; i++) begin
+      for (int j = i + 1; j < 7; j++) begin
+        flight_two = flight_two || (close_flight[i] && close_flight[j]);
+      end
+    end
+  end
+
+  assign flight_one = close_flight != 7'd0;
   assign clear_go = !busy;
-  assign close_go = !close_busy && !handoff_full;
+  assign close_go = !flight_two
+                    && !(flight_one && (handoff_used != 2'b00))
+                    && (handoff_used != 2'b11);
 
 endmodule

@@ -89,9 +89,9 @@ module eft_lane
   logic              merge_base;
 
   logic phase;
-  logic handoff_free;
   logic clear_go;
   logic close_go;
+  logic spare_valid;                        // second hand-off register full
 
   // ENTRY REGISTER
   logic        entry_valid;
@@ -103,9 +103,7 @@ module eft_lane
   logic [3:0]  entry_next;
   logic [15:0] entry_close;
   logic        entry_has_hit;
-  logic        entry_has_close;
   logic        entry_last_hit;              // one hit left
-  logic        entry_last_close;            // one close left
   logic [1:0]  entry_sweep;
   logic [3:0]  entry_track;
   logic [1:0]  entry_gen;
@@ -115,55 +113,47 @@ module eft_lane
   // ISSUE DECISION
   logic        issue_job;
   logic        issue_close;
-  logic        entry_empty;
+  logic        entry_bare;                  // no job left to issue
   logic        clear_now;
   logic        entry_done;
   logic [15:0] hits_after;
-  logic [15:0] close_after;
+  logic [15:0] close_wait;                  // closes handed over by finished entries
   logic [3:0]  close_track;
-  logic        close_alone;
-  logic        close_with_job;
-  logic        close_delayed;
-  logic [3:0]  close_delayed_track;
   logic [1:0]  sweep_now;
 
   // Jobs issue at every second edge only, so reads fall in even cycles and write-backs
-  // in odd ones.
-  assign issue_job = entry_valid && !entry_clear && entry_has_hit && phase;
-  assign entry_empty = entry_valid && !entry_clear && !entry_has_hit && !entry_has_close;
+  // in odd ones. A job waits while its track still has a close waiting, because its terms
+  // belong to the next batch.
+  assign issue_job = entry_valid && !entry_clear && entry_has_hit && phase && !close_wait[entry_next];
+  assign entry_bare = entry_valid && !entry_clear && !entry_has_hit;
   assign clear_now = entry_valid && entry_clear && clear_go;
 
   assign hits_after = entry_hits & ~(16'd1 << entry_next);
-  assign close_track = lowest(entry_close);
-  assign close_after = entry_close & ~(16'd1 << close_track);
 
-  // A close may leave with the last job of its entry. It then enters the pipeline one cycle
-  // behind that job, which frees the entry register for an entry without hits in between.
-  assign close_alone = entry_valid && !entry_clear && !entry_has_hit && entry_has_close && close_go;
-  assign close_with_job = issue_job && entry_last_hit && entry_has_close && close_go;
-  assign issue_close = close_alone || close_with_job;
-
-  assign entry_done = (issue_job && entry_last_hit && !entry_has_close)
-                   || (issue_close && entry_last_close)
-                   || entry_empty
-                   || clear_now;
-
-  always_ff @(posedge clk) begin
-    if (lane_reset) begin
-      close_delayed <= 1'b0;
-    end else begin
-      close_delayed <= close_with_job;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    close_delayed_track <= close_track;
-  end
+  assign entry_done = (issue_job && entry_last_hit) || entry_bare || clear_now;
 
   assign lq_ready = !rst && !lane_reset && (!entry_valid || entry_done);
 
-  // The sweep of an entry acts at its first step, after every job of earlier entries was issued.
-  assign sweep_now = (issue_job || issue_close || entry_empty) ? entry_sweep : 2'd0;
+  // The sweep of an entry acts in its first cycle in the entry register, after every job of
+  // earlier entries was issued. It does not wait for the entry's own issue, which keeps the
+  // issue holds off the row flags.
+  assign sweep_now = entry_valid ? entry_sweep : 2'd0;
+
+  // CLOSE WAIT
+  // An entry hands its closes over as soon as its last job issues, so a close never holds
+  // the entry register while the hand-off registers are busy. Closes issue in the cycles
+  // between job issues.
+  assign close_track = lowest(close_wait);
+  assign issue_close = !phase && (close_wait != 16'd0) && close_go;
+
+  always_ff @(posedge clk) begin
+    if (lane_reset) begin
+      close_wait <= '0;
+    end else begin
+      close_wait <= (close_wait & ~({15'd0, issue_close} << close_track))
+                  | (entry_done ? entry_close : 16'd0);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (lane_reset) begin
@@ -185,9 +175,7 @@ module eft_lane
       entry_next <= lowest(lq_entry.hit);
       entry_close <= lq_entry.is_clear ? 16'd0 : lq_entry.close;
       entry_has_hit <= !lq_entry.is_clear && (lq_entry.hit != 16'd0);
-      entry_has_close <= !lq_entry.is_clear && (lq_entry.close != 16'd0);
       entry_last_hit <= single(lq_entry.hit);
-      entry_last_close <= single(lq_entry.close);
       entry_sweep <= lq_entry.is_clear ? 2'd0 : lq_entry.sweep;
       entry_track <= lq_entry.trk;
       entry_gen <= lq_entry.gen;
@@ -200,14 +188,7 @@ module eft_lane
         entry_has_hit <= !entry_last_hit;
         entry_last_hit <= single(hits_after);
       end
-      if (issue_close) begin
-        entry_close <= close_after;
-        entry_has_close <= !entry_last_close;
-        entry_last_close <= single(close_after);
-      end
-      if (issue_job || issue_close || entry_empty) begin
-        entry_sweep <= 2'd0;
-      end
+      entry_sweep <= 2'd0;
     end
   end
 
@@ -258,15 +239,13 @@ module eft_lane
       stage_close <= '0;
     end else begin
       stage_job <= {stage_job[STAGES-2:0], issue_job};
-      stage_close <= {stage_close[STAGES-2:0], close_alone || close_delayed};
+      stage_close <= {stage_close[STAGES-2:0], issue_close};
     end
   end
 
   always_ff @(posedge clk) begin
     if (issue_job) begin
       stage_track[0] <= entry_next;
-    end else if (close_delayed) begin
-      stage_track[0] <= close_delayed_track;
     end else begin
       stage_track[0] <= close_track;
     end
@@ -341,9 +320,9 @@ module eft_lane
     .fwd_col         (fwd_col),
     .pixel_valid     (pixel_valid),
     .base            (base),
-    .busy            ((stage_job != '0) || (stage_close != '0) || close_delayed),
-    .close_busy      ((stage_close != '0) || close_delayed),
-    .handoff_full    (!handoff_free),
+    .busy            ((stage_job != '0) || (stage_close != '0) || (close_wait != '0)),
+    .close_flight    (stage_close),
+    .handoff_used    ({spare_valid, bt_valid}),
     .clear_go        (clear_go),
     .close_go        (close_go)
   );
@@ -699,35 +678,53 @@ module eft_lane
     assign acc_value[t] = value;
   end
 
-  // HAND-OFF REGISTER
-  assign handoff_free = !bt_valid;
+  // HAND-OFF REGISTERS
+  // A second register stands behind bt_data, so a close can follow another one closely
+  // without waiting for the solver. bt_data loads only while it is empty, which keeps
+  // bt_ready off the wide data mux at the cost of one cycle when the spare moves up. A clear
+  // drops the batches of its track from both registers.
+  batch_t closed;
+  logic   closed_valid;
+  batch_t spare;
+  logic   spare_kept;
+
+  always_comb begin
+    closed.slot = SLOT_W'(LANE_ID * 16) + SLOT_W'(stage_track[6]);
+    closed.gen = generation[stage_track[6]];
+    closed.sxx = acc_read.sxx;
+    closed.syy = acc_read.syy;
+    closed.sxy = acc_read.sxy;
+    closed.sx = acc_read.sx;
+    closed.sy = acc_read.sy;
+    closed.sw = acc_read.sw;
+    closed.n = acc_read.n;
+    closed.su = acc_read.su;
+    closed.sv = acc_read.sv;
+    closed.tlast = acc_read.tlast;
+  end
+
+  assign closed_valid = stage_close[6] && (acc_read.n != 7'd0);
+  assign spare_kept = spare_valid && !(clear_now && spare.slot[3:0] == entry_track);
 
   always_ff @(posedge clk) begin
     if (lane_reset) begin
       bt_valid <= 1'b0;
-    end else if (stage_close[6] && acc_read.n != 7'd0) begin
-      bt_valid <= 1'b1;
-    end else if (clear_now && bt_data.slot[3:0] == entry_track) begin
-      bt_valid <= 1'b0;
-    end else if (bt_ready) begin
-      bt_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (!bt_valid) begin
+      bt_valid <= spare_kept || closed_valid;
+      spare_valid <= spare_kept && closed_valid;
+    end else begin
+      bt_valid <= !bt_ready && !(clear_now && bt_data.slot[3:0] == entry_track);
+      spare_valid <= spare_kept || closed_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage_close[6] && acc_read.n != 7'd0) begin
-      bt_data.slot <= SLOT_W'(LANE_ID * 16) + SLOT_W'(stage_track[6]);
-      bt_data.gen <= generation[stage_track[6]];
-      bt_data.sxx <= acc_read.sxx;
-      bt_data.syy <= acc_read.syy;
-      bt_data.sxy <= acc_read.sxy;
-      bt_data.sx <= acc_read.sx;
-      bt_data.sy <= acc_read.sy;
-      bt_data.sw <= acc_read.sw;
-      bt_data.n <= acc_read.n;
-      bt_data.su <= acc_read.su;
-      bt_data.sv <= acc_read.sv;
-      bt_data.tlast <= acc_read.tlast;
+    if (!bt_valid) begin
+      bt_data <= spare_kept ? spare : closed;
+    end
+    if (closed_valid) begin
+      spare <= closed;
     end
   end
 
@@ -762,8 +759,28 @@ module eft_lane
     end
   end
 
-  assert property (@(posedge clk) disable iff (lane_reset) !rmw_open[5]);
-  assert property (@(posedge clk) disable iff (lane_reset) !(read_cycle && write_cycle));
-  assert property (@(posedge clk) disable iff (lane_reset) !write_cycle || rmw_open != 6'd0);
+  // CHECK ENABLE
+  // Checks start at the first reset, since every flop they read is unknown before it. The
+  // mark is a byte rather than one flop so that a random power-up state in two-state
+  // simulation almost never enables them early.
+  localparam logic [7:0] RESET_MARK = 8'hA5;
+
+  logic [7:0] reset_mark;
+  logic       checks_off;
+
+  always_ff @(posedge clk) begin
+    if (lane_reset) begin
+      reset_mark <= RESET_MARK;
+    end
+  end
+
+  assign checks_off = lane_reset || (reset_mark !== RESET_MARK);
+
+  assert property (@(posedge clk) disable iff (checks_off) !rmw_open[5]);
+  assert property (@(posedge clk) disable iff (checks_off) !(read_cycle && write_cycle));
+  assert property (@(posedge clk) disable iff (checks_off) !write_cycle || rmw_open != 6'd0);
+  assert property (@(posedge clk) disable iff (checks_off)
+                   !entry_done || (entry_close & close_wait) == 16'd0);
+  assert property (@(posedge clk) disable iff (checks_off) !(closed_valid && bt_valid && spare_valid));
 
 endmodule
