@@ -216,9 +216,9 @@ For each accepted event, in this order:
 ``BATCH.SIZE`` is clamped to 16 to 64. A batch is capped at 64 events.
 After reset ``newest``, the previous ``newest`` and the scan index ``i`` are 0.
 
-A lane hands a closed batch to the solver through one hand-off register. When
-a batch closes while that register is still full, the lane holds until the
-solver takes it; its dispatch queue fills and back-pressure reaches
+A lane hands closed batches to the solver through two hand-off registers.
+When a batch closes while both are full, the lane holds until the solver takes
+one; its dispatch queue fills and back-pressure reaches
 ``evt_ready``. Batch boundaries are set by the match stage alone, so an output
 stall never changes them. With the output stalled, ``evt_ready`` falls once the
 update FIFO (8 words), the solver pipeline, every lane's hand-off register and
