@@ -25,16 +25,18 @@ First review
      - serious
      - Batches also close on age; an inactivity timeout retires and reports the
        track; the host can retire a track.
-     - ``test=retire`` (64 seeds, events to 32 only, 32 inactivity retire words,
-       32 new seeds accepted)
+     - ``test=retire`` (every slot seeded, events to half of them only, one
+       inactivity retire word for each of the others, as many new seeds
+       accepted)
    * - R2
      - A batch closed just before a retirement produces an update after the
        retire word; a re-seeded slot keeps the old accumulator.
      - serious
      - Generation bumped at every seed, re-base and retirement; clear tokens
        empty the accumulator and drop a waiting batch.
-     - ``test=retire`` (retire with a batch waiting, re-seed with a partial
-       accumulator, compared with the model)
+     - ``test=retire`` and ``test=slots`` (re-seed after a retirement with a
+       partial accumulator, compared with the model); a retirement with a closed
+       batch waiting in the hand-off is not directed yet
    * - R3
      - An output stall lets an open batch grow past its widths.
      - serious
@@ -62,13 +64,14 @@ First review
      - Status is done plus a fail bit per macro, done cleared at start; BIST
        select opens the gates on macro branches; the start is a synchronized
        level request with a rising-edge rule; ``trst_n`` resets the TAP.
-     - ``test=mbist``, ``test=mbist_fault`` (two runs), the four-state reset
-       run
+     - ``test=mbist``, ``test=mbist_fault`` (two runs); the four-state reset
+       run is not written yet
    * - R7
      - In shift the hclk root belongs to no group.
      - serious
      - The hclk root takes G0's branch in test mode.
-     - top level clock roots; stagger and skew script (not written yet)
+     - top level clock roots; ``test=resets`` (shift-clock phase needs all
+       three groups clocking); stagger and skew script not written yet
    * - R8
      - Hold buffers exceed 7% of the cell area.
      - serious
@@ -89,13 +92,15 @@ First review
      - Rows and columns beyond the patch edge alias a neighbouring track.
      - minor
      - Out-of-patch rows and columns are never read and count as empty.
-     - ``test=hazard`` (rows and columns 0 and 15 next to an adjacent track)
+     - ``test=hazard`` (rows and columns 0 and 15 next to an adjacent track),
+       ``test=slots`` (scrub across the 16-bit wrap)
    * - R12
      - Overlapping tracks in one lane halve the throughput.
      - minor
      - Overlapping seeds and splits go to another lane when one has a free
        slot; throughput stated as one event per 2k cycles.
-     - ``test=hazard`` (two and three overlapping tracks), ``test=workload``
+     - ``test=hazard`` (two and three overlapping tracks), ``test=slots``
+       (overlap at the patch edges), ``test=workload``
    * - R13
      - One March count does not fit two macro depths.
      - minor

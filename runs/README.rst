@@ -1,0 +1,70 @@
+Runs
+====
+
+One row per run that reached a stage. Slack figures are at the slow corner
+(SS) in mode func, with scan flops, 5% OCV and the 25 ps uncertainty; before
+the clock tree they use ideal clocks and placement parasitics. Records of the
+runs that decided something are beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 01 sizing
+     - ``eb7b86d``
+     - synthesis, LANES 2 to 5
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 28,820 at LANES 2
+   * - 02 first placement (LANES 4)
+     - ``beb815b``
+     - detailed placement
+     - -376
+     - -38.96
+     - not timed
+     - 0.098
+     - not routed
+     - 56,568
+   * - 03 plan floorplan at LANES 2
+     - ``6d33c10``
+     - failed in detailed placement (banks outside the die)
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+   * - 04 two-lane floorplan
+     - ``3d46f4d``
+     - detailed placement
+     - +20.4
+     - 0
+     - not timed
+     - 0.099
+     - not routed
+     - 31,968
+   * - 05 lane and solver timing fixes
+     - ``9688a83``
+     - detailed placement
+     - -27.1
+     - -0.128
+     - not timed
+     - 0.099
+     - not routed
+     - 32,136
+
+Area is placed cell area plus macro area. Run 04 came before the lane's second
+hand-off register (179 more flops a lane), which run 05 adds; its ten failing
+endpoints are the solver's partial products (``u_solver.first_part``) and one
+lane hand-off valid flag.
