@@ -70,8 +70,8 @@ CHECK_FLOORPLAN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
 check-floorplan: place
 	$(CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=check_floorplan PLACED_DEF_CHECKED=$(abspath $(FLOW_BUILD))/placed.def
 
-# The bad case flips one bank and moves one event pin to the north edge. The check must fail
-# on both and name them.
+# One bad case flips one bank and moves one event pin to the north edge, and another drops the
+# cells' VDD connection. The check must fail on both and name each fault.
 .PHONY: check-floorplan-selftest
 check-floorplan-selftest: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/floorplan_flipped_bank.tcl RUN_LOG_NAME_STEM=selftest_case \
@@ -85,6 +85,13 @@ check-floorplan-selftest: place
 	@grep -q '^FAIL pin_side evt_valid' $(FLOW_BUILD)/selftest.log || \
 	  { echo "check-floorplan-selftest: moved pin not reported"; exit 1; }
 	@grep '^FAIL' $(FLOW_BUILD)/selftest.log
+	sed 's/( \* VDD )//' $(FLOW_BUILD)/placed.def > $(FLOW_BUILD)/unpowered.def
+	@if $(CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=check_floorplan_unpowered \
+	    PLACED_DEF_CHECKED=$(abspath $(FLOW_BUILD))/unpowered.def > $(FLOW_BUILD)/unpowered.log 2>&1; then \
+	  echo "check-floorplan-selftest: the check passed cells without VDD"; exit 1; \
+	fi
+	@grep '^FAIL supply' $(FLOW_BUILD)/unpowered.log || \
+	  { echo "check-floorplan-selftest: unconnected supply not reported"; exit 1; }
 	@echo "check-floorplan-selftest: the bad case fails as it must"
 
 # POWER SOURCES

@@ -527,6 +527,24 @@ result [expr {$loose_enables == 0}] scan_enable "$loose_enables scan flops with 
 result [expr {$loose_clocks == 0}] scan_clock "$loose_clocks scan flops without a clock"
 puts "INFO chains are stitched after placement and are not judged here"
 
+# SUPPLY
+# Every supply pin of every instance, macros and taps included, must sit on a supply net of
+# its own kind.
+set loose_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set kind [[$iterm getMTerm] getSigType]
+    if {$kind ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $kind} {
+      incr loose_supplies
+    }
+  }
+}
+result [expr {$loose_supplies == 0}] supply "$loose_supplies supply pins off their supply net"
+
 puts "check_floorplan: $passes passed, $failures failed"
 if {$failures} {
   exit 1
