@@ -7,6 +7,23 @@ set die [$block getDieArea]
 # SCAN FLOPS
 source [file join [file dirname [info script]] scan_swap.tcl]
 
+# CLOCK ROOT CELLS
+# The stagger delays, stagger muxes and root muxes are kit cells instantiated in the RTL.
+# Timing-driven placement removes buffers it does not need for timing, which would take out the
+# stagger delay lines, so they are marked untouchable here.
+set hand_placed 0
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^u_(delay|stagger|root)_[a-z0-9]+\.} $name]} {
+    $inst setDoNotTouch 1
+    incr hand_placed
+  }
+}
+if {$hand_placed == 0} {
+  error "no clock root cells found"
+}
+puts "Clock root cells kept: $hand_placed"
+
 # MACRO GROUPS
 # Banks are found by lane and bank index in their names, the register files by their owner.
 # Names are read without the escapes of the flattened hierarchy.

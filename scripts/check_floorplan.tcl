@@ -84,6 +84,7 @@ puts [format "INFO placed: %d cells, %.0f um2 of cells, %.0f um2 of macros, %.1f
 # The floorplan DEF is read as text. Taps do not count, and a scan flop counts at the size of
 # the flop that it replaced, so the figure is the synthesized one that sized the core.
 set floorplan_area 0.0
+set floorplan_delays 0
 set floorplan_file [open $::env(FLOORPLAN_DEF_CHECKED)]
 set in_components 0
 while {[gets $floorplan_file line] >= 0} {
@@ -93,6 +94,9 @@ while {[gets $floorplan_file line] >= 0} {
     break
   } elseif {$in_components && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master_name]} {
     regsub {^SDFH(x\d+)_} $master_name {DFFHQN\1_} master_name
+    if {[regexp {^\s*-\s+\\?u_delay_g} $line]} {
+      incr floorplan_delays
+    }
     set master [$db findMaster $master_name]
     if {$master eq "NULL" || [$master isEndCap] || [$master getType] eq "CORE_WELLTAP"} {
       continue
@@ -104,6 +108,17 @@ close $floorplan_file
 set utilization [expr {100 * $floorplan_area / $core_area}]
 result [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] utilization \
   [format "%.1f%% at the floorplan, cells and macros over the core" $utilization]
+
+# STAGGER DELAYS
+# The shift stagger delay lines must reach the placed design whole.
+set placed_delays 0
+foreach inst [$block getInsts] {
+  if {[string match {u_delay_g*} [string map {\\ {}} [$inst getName]]]} {
+    incr placed_delays
+  }
+}
+result [expr {$floorplan_delays > 0 && $placed_delays == $floorplan_delays}] stagger_cells \
+  "$placed_delays of $floorplan_delays stagger delay cells placed"
 
 # KEEP-OUTS
 # No cell may touch a macro's halo, and macros may abut but not overlap.
