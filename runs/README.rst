@@ -64,7 +64,18 @@ runs that decided something are beside this file.
      - not routed
      - 32,136
 
+   * - 06 stagger cells kept
+     - ``e65ed2f``
+     - detailed placement
+     - +8.9
+     - 0
+     - not timed
+     - 0.0995
+     - not routed
+     - 32,128
+
 Area is placed cell area plus macro area. Run 04 came before the lane's second
 hand-off register (179 more flops a lane), which run 05 adds; its ten failing
 endpoints are the solver's partial products (``u_solver.first_part``) and one
-lane hand-off valid flag.
+lane hand-off valid flag. Run 06 keeps the 16 stagger delay cells that
+timing-driven placement had removed in every earlier run (record 04).
