@@ -78,4 +78,4 @@ Area is placed cell area plus macro area. Run 04 came before the lane's second
 hand-off register (179 more flops a lane), which run 05 adds; its ten failing
 endpoints are the solver's partial products (``u_solver.first_part``) and one
 lane hand-off valid flag. Run 06 keeps the 16 stagger delay cells that
-timing-driven placement had removed in every earlier run (record 04).
+timing-driven placement had removed in every earlier run (record 06).

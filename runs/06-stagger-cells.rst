@@ -1,5 +1,5 @@
-Run 04: stagger delay cells lost in placement
-=============================================
+Run 06: stagger delay cells lost in placement
+==============================================
 
 Tracing the shift clocks for chain stitching showed that the floorplan database
 held the 16 HB4xp67 cells of the two stagger delay lines and the placed one held
