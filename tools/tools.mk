@@ -45,3 +45,11 @@ tools-check:
 	@for tool in gatesyn laypnr poppy eqcheck; do \
 	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+# CLOCK TREE
+# The tree builder's own skew bound and its rebalancing command, after the macro clock buffers
+# are in place. The tree is built of buffers alone, so the macros' own buffers can be fed from
+# any of its nets without counting inversions. Clock nets get no wide rule, which repair after
+# the tree can stop on (ODB-0445).
+export CTS_ARGS = -max_skew 50 -no_inverters -apply_ndr none
+export CLOCK_BALANCE_TCL = $(CURDIR)/tools/clock_balance.tcl
