@@ -5,7 +5,7 @@ SIGNOFF_JOBS ?= 4
 include tools/tools.mk
 -include flow/flow.mk
 
-.PHONY: synth equiv early bench function model-test ci FORCE
+.PHONY: synth equiv early bench function model-test signoff ci FORCE
 .DELETE_ON_ERROR:
 
 # SYNTHESIS
@@ -45,10 +45,16 @@ bench:
 function:
 	signoff run -j $(SIGNOFF_JOBS) signoff/kinneret_eft.toml --only lock,design,bench,mutants --out build/signoff-function
 
+# Full sign-off of the routed block, with the project's own checks of what the command does not
+# measure. It runs outside CI.
+signoff: final power-sources
+	signoff run -j $(SIGNOFF_JOBS) signoff/kinneret_eft.toml --out build/signoff
+	$(MAKE) check-clocks
+
 # MODEL
 model-test:
 	python3 -m unittest model.test_model
 
 # CONTINUOUS INTEGRATION
-ci: tools-check model-test function equiv check-floorplan check-floorplan-selftest early
+ci: tools-check model-test function equiv check-floorplan check-floorplan-selftest chain-order chain-order-selftest early
 	@echo "ci: all checks passed"

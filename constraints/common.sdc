@@ -53,6 +53,16 @@ set_input_delay {*}$outside -min 0 [get_ports {tms tdi}]
 set_output_delay {*}$outside -max 2000 [get_ports {tdo tdo_en}]
 set_output_delay {*}$outside -min 0 [get_ports {tdo tdo_en}]
 
+# SCAN PORTS
+# scan_in reaches only the chain-head latches, which run on tck, so it carries the test-pin
+# budget against tck. In these modes the chain tails are core flops on core_clk and nothing
+# samples scan_out, so it is timed against core_clk with the update port's budget.
+set_input_delay {*}$outside -max 2000 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set outside [at_mean_arrival core_clk]
+set_output_delay {*}$outside -max 420 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
 # ASYNCHRONOUS RESETS
 # core_rst_n is asserted at any time and enters through a two-flop synchronizer on core_clk.
 # Its path to the first stage is bounded to one core period, and has no hold check.

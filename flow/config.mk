@@ -51,4 +51,20 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export PLACE_DENSITY        = 0.70
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SKIP_REPORT_METRICS    = 1
+
+# CLOCK TREE
+# Timing repair after the tree runs in our hook, once the macros are back on the tree and the
+# port budgets follow it. The flow's SDC_FILE is gone by then, so the path has a name of its own.
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_SDC_FILE           = $(FLOW_SDC)
+
+export SETUP_SLACK_MARGIN     = 0
+export HOLD_SLACK_MARGIN      = 5
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_gate.tcl

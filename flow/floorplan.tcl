@@ -190,6 +190,8 @@ foreach lane $lanes {
   set columns [list \
     [lrange $indices 0 [expr {$column_banks - 1}]] $pins_east [dict get $strip_width lane$lane] \
     [lrange $indices $column_banks end] $pins_west 0]
+  # Abutted banks left the router no room at the column seams and at the pins at the foot of
+  # each upper bank (31 violations), so columns keep 0.5 um apart and stacked banks 1.08 um.
   foreach {column orient gap} $columns {
     set x [snap $x $site_width [$core xMin]]
     set y [$core yMin]
@@ -198,9 +200,9 @@ foreach lane $lanes {
       $inst setOrient $orient
       $inst setLocation $x $y
       $inst setPlacementStatus FIRM
-      incr y $bank_height
+      incr y [expr {$bank_height + round(1.08 * $dbu)}]
     }
-    set x [expr {$x + $bank_width + $gap}]
+    set x [expr {$x + $bank_width + max($gap, round(0.5 * $dbu))}]
   }
 }
 

@@ -5,7 +5,8 @@ FLOW_SDC_ALL ?= $(wildcard $(dir $(FLOW_SDC))*.sdc)
 OPENROAD_EXE ?= openroad
 PICTURE_EXE  ?= openroad
 
-FLOW_HOOK_FILES = config.mk floorplan.tcl scan_swap.tcl tapcell.tcl pdn.tcl pins.tcl parasitics.tcl
+FLOW_HOOK_FILES = config.mk floorplan.tcl scan_swap.tcl scan_stitch.tcl tapcell.tcl pdn.tcl pins.tcl parasitics.tcl
+FLOW_HOOK_FILES += cts.tcl cts_repair.tcl route.tcl route_gate.tcl
 FLOW_SOURCES  = $(addprefix flow/,$(FLOW_HOOK_FILES))
 FLOW_HOOKS    = $(abspath $(FLOW_BUILD))/hooks
 FLOW_RESULTS  = $(abspath $(FLOW_BUILD))/results/asap7/kinneret_eft/base
@@ -94,6 +95,29 @@ check-floorplan-selftest: place
 	  { echo "check-floorplan-selftest: unconnected supply not reported"; exit 1; }
 	@echo "check-floorplan-selftest: the bad case fails as it must"
 
+# SCAN CHAINS
+CHAIN_ORDER = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/chain_order.tcl \
+	REGISTER_RECORD=$(abspath $(dir $(FLOW_NETLIST)))/registers.tsv
+
+.PHONY: chain-order
+chain-order: place
+	$(CHAIN_ORDER) RUN_LOG_NAME_STEM=chain_order CHAIN_DESIGN=$(abspath $(FLOW_BUILD))/placed.def \
+	  CHAIN_ORDER=$(abspath $(FLOW_BUILD))/chain_order.tsv
+
+# The bad case moves one scan input onto another chain. The check must fail on it.
+.PHONY: chain-order-selftest
+chain-order-selftest: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/scan_chain_broken_si.tcl RUN_LOG_NAME_STEM=chain_case \
+	  CASE_INPUT=$(abspath $(FLOW_BUILD))/placed.def CASE_OUTPUT=$(abspath $(FLOW_BUILD))/broken_chain.def
+	@if $(CHAIN_ORDER) RUN_LOG_NAME_STEM=chain_order_selftest CHAIN_DESIGN=$(abspath $(FLOW_BUILD))/broken_chain.def \
+	    CHAIN_ORDER=$(abspath $(FLOW_BUILD))/broken_chain_order.tsv > $(FLOW_BUILD)/chain_selftest.log 2>&1; then \
+	  echo "chain-order-selftest: the check passed a broken chain"; exit 1; \
+	fi
+	@grep -q '^FAIL connectivity' $(FLOW_BUILD)/chain_selftest.log || \
+	  { echo "chain-order-selftest: broken chain not reported"; exit 1; }
+	@grep '^FAIL\|passed,' $(FLOW_BUILD)/chain_selftest.log
+	@echo "chain-order-selftest: the bad case fails as it must"
+
 # POWER SOURCES
 .PHONY: power-sources
 power-sources: place
@@ -107,3 +131,56 @@ picture: place
 	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$(PICTURE_EXE) RUN_SCRIPT=$(CURDIR)/flow/picture.tcl \
 	  RUN_LOG_NAME_STEM=picture PICTURE_DEF=$(abspath $(FLOW_BUILD))/placed.def \
 	  PICTURE_PNG=$(CURDIR)/doc/layout_placed.png
+
+# CLOCK TREE
+.PHONY: cts
+cts: place
+	$(ORFS) $(ORFS_KEEP_SYNTH) cts
+
+# ROUTING
+# Global routing stops on overflow and on timing too far from closure, so detailed routing
+# starts only from a clean global route.
+.PHONY: route
+route: cts
+	$(ORFS) $(ORFS_KEEP_SYNTH) route
+
+# GDS
+.PHONY: gds
+gds: route
+	$(ORFS) $(ORFS_KEEP_SYNTH) finish
+
+.PHONY: final
+final: gds
+	cp $(FLOW_RESULTS)/6_final.def $(FLOW_BUILD)/final.def
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_BUILD)/final.gds
+
+# CLOCK CHECK
+# Skew, stagger and bank clock arrival on the final database, with both corners' parasitics.
+CHECK_CLOCKS = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clocks.tcl \
+	CLOCK_CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	CLOCK_CHECK_FUNC_SDC=$(abspath $(FLOW_SDC)) \
+	CLOCK_CHECK_SHIFT_SDC=$(abspath $(dir $(FLOW_SDC)))/shift.sdc
+
+.PHONY: check-clocks
+check-clocks: final
+	$(CHECK_CLOCKS) RUN_LOG_NAME_STEM=check_clocks CLOCK_CHECK_DB=$(FLOW_RESULTS)/6_final.odb
+
+# The bad cases bypass G1's stagger delay, and ask for skew under 1 ps. The check must fail on both.
+.PHONY: check-clocks-selftest
+check-clocks-selftest: final
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/clock_stagger_bypassed.tcl RUN_LOG_NAME_STEM=clock_case \
+	  CASE_INPUT=$(FLOW_RESULTS)/6_final.odb CASE_OUTPUT=$(abspath $(FLOW_BUILD))/stagger_bypassed.odb
+	@if $(CHECK_CLOCKS) RUN_LOG_NAME_STEM=check_clocks_bypassed CLOCK_CHECK_SPEF= \
+	    CLOCK_CHECK_DB=$(abspath $(FLOW_BUILD))/stagger_bypassed.odb > $(FLOW_BUILD)/clock_selftest.log 2>&1; then \
+	  echo "check-clocks-selftest: the check passed a bypassed stagger delay"; exit 1; \
+	fi
+	@grep -q '^FAIL stagger_g2_g1_fast' $(FLOW_BUILD)/clock_selftest.log || \
+	  { echo "check-clocks-selftest: bypassed stagger not reported"; exit 1; }
+	@if $(CHECK_CLOCKS) RUN_LOG_NAME_STEM=check_clocks_tight CLOCK_SKEW_LIMIT=1 \
+	    CLOCK_CHECK_DB=$(FLOW_RESULTS)/6_final.odb > $(FLOW_BUILD)/clock_selftest_limit.log 2>&1; then \
+	  echo "check-clocks-selftest: the check passed a skew limit of 1 ps"; exit 1; \
+	fi
+	@grep -q '^FAIL skew_func_core_clk_slow' $(FLOW_BUILD)/clock_selftest_limit.log || \
+	  { echo "check-clocks-selftest: skew over 1 ps not reported"; exit 1; }
+	@grep -h '^FAIL stagger\|^FAIL skew_func_core\|passed,' $(FLOW_BUILD)/clock_selftest.log $(FLOW_BUILD)/clock_selftest_limit.log
+	@echo "check-clocks-selftest: the bad cases fail as they must"

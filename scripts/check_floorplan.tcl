@@ -313,8 +313,9 @@ foreach {macro pattern} $owners {
 }
 
 # BANK COLUMNS
-# Each lane has two columns of two banks, every column abutted from the south core edge, with
-# the lane's channel between them. Lanes run west to east.
+# Each lane has two columns of two banks, every column standing on the south core edge with its
+# upper bank at most 2 um above the lower one (the routing gap), and the lane's channel between
+# them. Lanes run west to east.
 set previous_x {}
 foreach lane [lsort -integer [dict keys $banks]] {
   set columns {}
@@ -330,11 +331,13 @@ foreach lane [lsort -integer [dict keys $banks]] {
     if {[llength $spans] != 2} {
       set stacked 0
     }
+    set gap_limit 0
     foreach span $spans {
-      if {[lindex $span 0] != $y} {
+      if {[lindex $span 0] < $y || [lindex $span 0] > $y + $gap_limit} {
         set stacked 0
       }
       set y [lindex $span 1]
+      set gap_limit [expr {2 * $dbu}]
     }
   }
   set columns_um [join [lmap x $column_x {format %.2f [um $x]}] " and "]
@@ -540,7 +543,7 @@ foreach inst $cells {
 result [expr {$plain_flops == 0 && $scan_flops > 0}] scan_flops "$scan_flops scan flops, $plain_flops functional flops left"
 result [expr {$loose_enables == 0}] scan_enable "$loose_enables scan flops with SE off the scan_en tree"
 result [expr {$loose_clocks == 0}] scan_clock "$loose_clocks scan flops without a clock"
-puts "INFO chains are stitched after placement and are not judged here"
+puts "INFO the scan chains are judged by the chain-order check"
 
 # SUPPLY
 # Every supply pin of every instance, macros and taps included, must sit on a supply net of

@@ -1,5 +1,9 @@
-include = "signoff/kinneret_eft.limits.toml"
+include = ["signoff/kinneret_eft.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
+
+[power]
+mode = "func"
+corner = "SS"
 
 [files]
 synth = "build/synth/kinneret_eft.v"
@@ -33,8 +37,24 @@ sdc = ["constraints/mbist.sdc"]
 # Clocks, resets and static test pins need a driver and a load in every mode. In shift the
 # functional pins are held still by the tester.
 [[timing.port]]
-name = ["core_clk", "hclk", "tck", "core_rst_n", "trst_n", "test_mode", "scan_en", "scan_in*", "scan_out*"]
+name = ["core_clk", "hclk", "tck", "core_rst_n", "trst_n", "test_mode", "scan_en"]
 modes = ["func", "mbist"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# In the functional modes scan_in feeds only the chain-head latches on tck, and scan_out comes
+# from core flops that nothing samples there.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.420]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -43,3 +63,8 @@ name = ["core_clk", "hclk", "tck", "core_rst_n", "hresetn", "trst_n", "test_mode
 modes = ["shift"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# GENERATED FILES
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built = "build/flow/power_sources.toml"
