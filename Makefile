@@ -48,7 +48,7 @@ function:
 # Full sign-off of the routed block, with the project's own checks of what the command does not
 # measure. It runs outside CI.
 signoff: final power-sources
-	signoff run -j $(SIGNOFF_JOBS) signoff/kinneret_eft.toml --out build/signoff
+	signoff run -j $(SIGNOFF_JOBS) signoff/kinneret_eft.toml --out build/signoff-full
 	$(MAKE) check-clocks
 
 # MODEL

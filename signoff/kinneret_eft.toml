@@ -68,3 +68,58 @@ load_ff = 4.0
 [[rebuilt]]
 committed = "signoff/power_sources.toml"
 built = "build/flow/power_sources.toml"
+
+# SCAN AND TEST STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_head_latch_*", "scan_lockup_latch_*"]
+reason = "lock-up latches of the scan chains: one at each chain head on undelayed tck, one at each group change"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched in the layout; the RTL drives scan_out low"
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_sync_core_rst.stage"]
+reason = "asynchronous core reset at the pin, two-flop synchronizer on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_ahb.u_sync_hreset.stage"]
+reason = "hresetn clears the core side of the crossings through a synchronizer on core_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 TRST: asynchronous reset of the TAP's own flops, released while tck is idle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.core_request", "u_ahb.hclk_xrst_done", "u_ahb.cfg_request", "u_ahb.cfg_seen", "u_ahb.snap_request", "u_ahb.snap_seen", "u_ahb.retire_request", "u_ahb.retire_seen", "u_ahb.write_gray", "u_ahb.read_gray", "u_tap.bist_req", "u_mbist.done"]
+reason = "reset handshake, toggle handshakes, Gray pointers of the seed queue, BIST request and done"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.seed_store"]
+reason = "seed queue words, read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.cfg_bus", "u_ahb.snap_bus", "u_ahb.retire_bus"]
+reason = "words held still from the request toggle until its acknowledgement, captured after the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.fail"]
+reason = "fail bits held still while done is high, sampled after the synchronized done"
+
+[[allow]]
+what = "unread_input"
+names = ["evt_data[57]", "evt_data[58]", "evt_data[59]", "evt_data[60]", "evt_data[61]", "evt_data[62]", "evt_data[63]"]
+reason = "reserved bits of the event word, which the block does not read"
