@@ -74,6 +74,25 @@ runs that decided something are beside this file.
      - not routed
      - 32,128
 
+   * - 07 scan chains stitched
+     - ``40232fd`` (placement)
+     - detailed placement
+     - -0.9
+     - -0.001
+     - not timed
+     - 0.099
+     - not routed
+     - not read
+   * - 08 first routed block
+     - ``40232fd``
+     - GDS and full sign-off
+     - setup met in func and mbist
+     - 0
+     - shift hold -1,323 ps at SS
+     - none at the route gate
+     - 0
+     - not read yet
+
 Area is placed cell area plus macro area. Run 04 came before the lane's second
 hand-off register (179 more flops a lane), which run 05 adds; its ten failing
 endpoints are the solver's partial products (``u_solver.first_part``) and one
