@@ -56,6 +56,9 @@ Sign-off
      - 2,049 crossings not listed
    * - equiv, rtl
      - scan ports and scan flops differ: no ``[[inserted]]`` entry yet
+   * - gatesim
+     - 23 of 24 items pass; on the final netlist ``test=resets`` fails in its
+       shift-clock phase, where scan_en now shifts the stitched chains
 
 Diagnosis and next steps
 ------------------------
@@ -70,5 +73,5 @@ Diagnosis and next steps
 - The latch, unread-input, crossing and scan entries are in the configuration
   since commit ``ee40cb9`` and have not been through a full run yet.
 
-Not checked: DRC by the kit's deck, clocks, gate-level simulation, goals and
-mutants, which the run had not reached.
+Not checked: DRC by the kit's deck, clocks, goals and mutants, which the run
+had not reached when this record was written.
