@@ -1,1 +1,1 @@
-repair_clock_tree -max_skew 50 -no_timing
+repair_clock_tree -max_skew 30 -no_timing

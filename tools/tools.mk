@@ -35,6 +35,23 @@ cd $$(realpath $(1)/equiv) && eqcheck --version > version.txt && eqcheck --confi
   status=$$?; tail -n 3 run.log; exit $$status
 endef
 
+# The routed netlist drives scan_out from the stitched chains, where the RTL ties it low, so the
+# port is left out of a reference written for it and out of a copy of the netlist. The hints are
+# those of synthesis. The reference is written at the RTL's default LANES. $(1) is the check's
+# folder, $(2) the netlist and $(3) the synthesis folder.
+define check_routed_equivalence
+rm -rf $(1)
+mkdir -p $(1)/in
+gatesyn ref --top kinneret_eft --ignore-assertions --remove-port scan_out \
+  $(foreach lib,$(equivalence_libraries),--lib $(lib)) -o $(1)/in/reference.v --findings $(1)/reference.findings \
+  rtl/eft_pkg.sv $(filter-out rtl/eft_pkg.sv,$(sort $(wildcard rtl/*.sv))) > $(1)/reference.log 2>&1
+python3 scripts/remove_output.py scan_out $(2) $(1)/in/kinneret_eft.v
+cp -r $(3)/stages $(1)/in/stages
+sed "s#@LIBERTY@#$(equivalence_list)#" tools/equiv.yaml > $(1)/job.yaml
+cd $$(realpath $(1)) && eqcheck --version > version.txt && eqcheck --config job.yaml > run.log 2>&1; \
+  status=$$?; tail -n 3 run.log; exit $$status
+endef
+
 # PLACE AND ROUTE
 # The layout runs the stock flow and our hooks with this executable; pictures need the open tool's GUI.
 OPENROAD_EXE = $(shell command -v laypnr)
@@ -51,5 +68,12 @@ tools-check:
 # are in place. The tree is built of buffers alone, so the macros' own buffers can be fed from
 # any of its nets without counting inversions. Clock nets get no wide rule, which repair after
 # the tree can stop on (ODB-0445).
-export CTS_ARGS = -max_skew 50 -no_inverters -apply_ndr none
+# A skew bound of 0 leaves no skew on purpose. With -max_skew 50 the builder spent skew on data
+# paths, and after routing core_clk spread over 61 ps at SS; with 0 it spread over 56 ps.
+# An RVT-only tree was slower and spread over 69 to 80 ps.
+export CTS_ARGS = -max_skew 0 -no_inverters -apply_ndr none
 export CLOCK_BALANCE_TCL = $(CURDIR)/tools/clock_balance.tcl
+layout_tool_inputs = tools/tools.mk tools/clock_balance.tcl
+
+# NETLIST SIMULATIONS
+-include tools/netlist_sim.mk
