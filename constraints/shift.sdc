@@ -48,6 +48,13 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 2000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
+# SCAN FLOP DATA PINS
+# With scan_en high a scan flop stores SI and never samples D, so paths that end on D are not shift
+# paths. The library conditions the D checks on SE low, but the timer falls back to the cell's
+# unconditioned check, so the check is disabled here. scripts/scan_data_pin.py proves from each
+# cell's next state that D is ignored while SE is high.
+set_disable_timing -from CLK -to D [get_cells -filter "ref_name =~ SDFHx*"]
+
 # FUNCTIONAL PINS
 # The tester holds the functional inputs still and does not strobe the functional outputs while
 # it shifts. Their paths are bounded to one tck period and have no hold check.
