@@ -5,7 +5,7 @@ SIGNOFF_JOBS ?= 4
 include tools/tools.mk
 -include flow/flow.mk
 
-.PHONY: synth equiv early bench function model-test signoff ci FORCE
+.PHONY: synth equiv equiv-routed early bench function model-test scan-proof scan-proof-selftest signoff ci FORCE
 .DELETE_ON_ERROR:
 
 # SYNTHESIS
@@ -30,6 +30,11 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 equiv: $(SYNTH_NETLIST)
 	$(call check_equivalence,$(SYNTH_DIR))
 
+# The routed netlist against the RTL, with the scan chains stitched and scan_en held low.
+equiv-routed: final
+	@test "$(LANES)" = 2 || { echo "equiv-routed: the reference is written at LANES = 2"; exit 1; }
+	$(call check_routed_equivalence,build/equiv-routed,$(FLOW_RESULTS)/6_final.v,$(SYNTH_DIR))
+
 # LAYOUT
 # The layout starts from the synthesized netlist, so a change of the RTL reaches it.
 flow-inputs: $(SYNTH_NETLIST)
@@ -43,7 +48,7 @@ bench:
 	signoff run -j $(SIGNOFF_JOBS) signoff/kinneret_eft.toml --only lock,design,bench --out build/signoff-bench
 
 function:
-	signoff run -j $(SIGNOFF_JOBS) signoff/kinneret_eft.toml --only lock,design,bench,mutants --out build/signoff-function
+	signoff run -j $(SIGNOFF_JOBS) signoff/kinneret_eft.toml --only lock,design,bench,coverage,mutants --out build/signoff-function
 
 # Full sign-off of the routed block, with the project's own checks of what the command does not
 # measure. It runs outside CI.
@@ -51,10 +56,29 @@ signoff: final power-sources
 	signoff run -j $(SIGNOFF_JOBS) signoff/kinneret_eft.toml --out build/signoff-full
 	$(MAKE) check-clocks
 
+# SCAN DATA PIN PROOF
+# The shift constraints disable the scan flops' D checks. The proof reads every flavour and corner of
+# the kit's sequential Liberty, and its bad case gives one cell a next state that reads D in shift.
+SEQUENTIAL_LIBERTY = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*_nldm_*.lib))
+
+scan-proof:
+	@test -n "$(SEQUENTIAL_LIBERTY)" || { echo "scan-proof: no sequential Liberty found"; exit 1; }
+	python3 scripts/scan_data_pin.py $(SEQUENTIAL_LIBERTY)
+
+scan-proof-selftest:
+	@mkdir -p build/scan-proof
+	sed '0,/next_state : "(!D \* !SE) + (!D \* !SI) + (SE \* !SI)"/s//next_state : "(!D * !SE) + (!D * !SI) + (SE * !D)"/' \
+	  $(firstword $(SEQUENTIAL_LIBERTY)) > build/scan-proof/bad.lib
+	@if python3 scripts/scan_data_pin.py build/scan-proof/bad.lib > build/scan-proof/selftest.log; then \
+	  echo "scan-proof-selftest: the proof passed a cell that reads D in shift"; exit 1; fi
+	@grep '^FAIL SDFH' build/scan-proof/selftest.log
+	@echo "scan-proof-selftest: the bad case fails as it must"
+
 # MODEL
 model-test:
 	python3 -m unittest model.test_model
 
 # CONTINUOUS INTEGRATION
-ci: tools-check model-test function equiv check-floorplan check-floorplan-selftest chain-order chain-order-selftest early
+ci: tools-check model-test scan-proof scan-proof-selftest function equiv check-floorplan check-floorplan-selftest \
+    early route-check route-check-selftest equiv-routed chain-order chain-order-selftest
 	@echo "ci: all checks passed"

@@ -10,7 +10,7 @@ set die [$block getDieArea]
 
 # BUMP ARRAY
 # 50 um pitch, centred on the die, VDD and VSS alternating in a checkerboard. Each bump feeds
-# the M9 straps of its own net under its pad, at the pad's centre line.
+# the M9 straps of its own net that lie wholly under its pad.
 set pitch [expr {50 * $dbu}]
 set pad [expr {16 * $dbu}]
 set columns [expr {([$die xMax] - [$die xMin]) / $pitch + 1}]
@@ -40,9 +40,16 @@ for {set column 0} {$column < $columns} {incr column} {
     set fed 0
     foreach strap [dict get $straps $net_name] {
       lassign $strap x1 x2 y1 y2
-      if {$x1 < $x + $pad / 2 && $x2 > $x - $pad / 2 && $y >= $y1 && $y <= $y2} {
-        dict lappend sources $net_name [format {["M9", %.3f, %.3f]} [expr {double($x1 + $x2) / 2 / $dbu}] [expr {double($y) / $dbu}]]
-        set fed 1
+      if {$x1 < $x - $pad / 2 || $x2 > $x + $pad / 2} {
+        continue
+      }
+      # A strap wholly under the pad is fed along the pad's height, one point per strap width.
+      set step [expr {$x2 - $x1}]
+      for {set point [expr {$y - $pad / 2 + $step / 2}]} {$point <= $y + $pad / 2 - $step / 2} {incr point $step} {
+        if {$point >= $y1 && $point <= $y2} {
+          dict lappend sources $net_name [format {["M9", %.3f, %.3f]} [expr {double($x1 + $x2) / 2 / $dbu}] [expr {double($point) / $dbu}]]
+          set fed 1
+        }
       }
     }
     if {$fed} {

@@ -1,7 +1,8 @@
 FLOW_BUILD   ?= build/flow
 FLOW_NETLIST ?= build/synth/kinneret_eft.v
 FLOW_SDC     ?= constraints/func.sdc
-FLOW_SDC_ALL ?= $(wildcard $(dir $(FLOW_SDC))*.sdc)
+# The layout reads the functional constraints, which source the common ones.
+FLOW_SDC_ALL ?= $(dir $(FLOW_SDC))common.sdc
 OPENROAD_EXE ?= openroad
 PICTURE_EXE  ?= openroad
 
@@ -32,7 +33,7 @@ flow-inputs:
 	@test -f $(FLOW_NETLIST) || { echo "missing netlist $(FLOW_NETLIST)"; exit 1; }
 	@test -f $(FLOW_SDC) || { echo "missing SDC $(FLOW_SDC)"; exit 1; }
 	@mkdir -p $(FLOW_BUILD)
-	@sha256sum $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SDC_ALL) $(FLOW_SOURCES) | sed 's| .*/| |' > $(FLOW_BUILD)/inputs.sha256.new
+	@sha256sum $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SDC_ALL) $(FLOW_SOURCES) $(layout_tool_inputs) | sed 's| .*/| |' > $(FLOW_BUILD)/inputs.sha256.new
 	@if cmp -s $(FLOW_BUILD)/inputs.sha256.new $(FLOW_BUILD)/inputs.sha256; then \
 	  rm $(FLOW_BUILD)/inputs.sha256.new; \
 	else \
@@ -99,9 +100,10 @@ check-floorplan-selftest: place
 CHAIN_ORDER = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/chain_order.tcl \
 	REGISTER_RECORD=$(abspath $(dir $(FLOW_NETLIST)))/registers.tsv
 
+# The description is written from the final database.
 .PHONY: chain-order
-chain-order: place
-	$(CHAIN_ORDER) RUN_LOG_NAME_STEM=chain_order CHAIN_DESIGN=$(abspath $(FLOW_BUILD))/placed.def \
+chain-order: final
+	$(CHAIN_ORDER) RUN_LOG_NAME_STEM=chain_order CHAIN_DESIGN=$(abspath $(FLOW_BUILD))/final.def \
 	  CHAIN_ORDER=$(abspath $(FLOW_BUILD))/chain_order.tsv
 
 # The bad case moves one scan input onto another chain. The check must fail on it.
@@ -184,3 +186,49 @@ check-clocks-selftest: final
 	  { echo "check-clocks-selftest: skew over 1 ps not reported"; exit 1; }
 	@grep -h '^FAIL stagger\|^FAIL skew_func_core\|passed,' $(FLOW_BUILD)/clock_selftest.log $(FLOW_BUILD)/clock_selftest_limit.log
 	@echo "check-clocks-selftest: the bad cases fail as they must"
+
+# LAYOUT FIGURES
+-include flow/figures.mk
+
+# ROUTED DESIGN CHECK
+# Router violations, unrouted nets, macros, supply pins, unconstrained endpoints, constraints that
+# match nothing, and slack at both corners, each mode in a run of its own. Misses under a key of
+# signoff/pending are reported as listed.
+ROUTE_CHECK_DB   ?= $(FLOW_RESULTS)/6_final.odb
+ROUTE_CHECK_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+ROUTE_DRC_REPORT ?= $(abspath $(FLOW_BUILD))/reports/asap7/kinneret_eft/base/5_route_drc.rpt
+ROUTE_CHECK_MODES = func shift mbist
+
+.PHONY: route-check
+route-check: $(addprefix route-check-,$(ROUTE_CHECK_MODES))
+
+route-check-%: final
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/route_check.tcl RUN_LOG_NAME_STEM=route_check_$* \
+	  ROUTE_CHECK_DB=$(ROUTE_CHECK_DB) ROUTE_CHECK_SPEF=$(ROUTE_CHECK_SPEF) ROUTE_DRC_REPORT=$(ROUTE_DRC_REPORT) \
+	  ROUTE_CHECK_SDC=$(or $(ROUTE_CHECK_SDC_$*),$(CURDIR)/constraints/$*.sdc) PENDING_FILE=$(CURDIR)/signoff/pending \
+	  > $(FLOW_BUILD)/route_check_$*.log 2>&1 || { grep '^FAIL' $(FLOW_BUILD)/route_check_$*.log; tail -5 $(FLOW_BUILD)/route_check_$*.log; exit 1; }
+	@grep -h '^PASS\|^LISTED\|^INFO' $(FLOW_BUILD)/route_check_$*.log
+	@if grep -E 'STA-[0-9]+\] .*(not found|matches nothing|does nothing)' $(FLOW_BUILD)/route_check_$*.log; then \
+	  echo "route-check-$*: a constraint matches nothing"; exit 1; fi
+	@grep -q ' passed, 0 failed' $(FLOW_BUILD)/route_check_$*.log || { echo "route-check-$*: no result line"; exit 1; }
+
+# The bad case adds a router violation and a constraint on a port that does not exist. The check
+# must fail on both.
+.PHONY: route-check-selftest
+route-check-selftest: final
+	@mkdir -p $(FLOW_BUILD)/route-selftest
+	printf 'source $(CURDIR)/constraints/func.sdc\nset_input_delay 0 -clock core_clk [get_ports missing_port]\n' \
+	  > $(FLOW_BUILD)/route-selftest/bad.sdc
+	printf 'violation type: Short\n  srcs: net1 net2\n  bbox = ( 1, 1 ) - ( 2, 2 ) on Layer M3\n' \
+	  > $(FLOW_BUILD)/route-selftest/drc.rpt
+	@if $(MAKE) --no-print-directory route-check-func ROUTE_DRC_REPORT=$(abspath $(FLOW_BUILD))/route-selftest/drc.rpt \
+	    ROUTE_CHECK_SDC_func=$(abspath $(FLOW_BUILD))/route-selftest/bad.sdc > $(FLOW_BUILD)/route-selftest/run.log 2>&1; then \
+	  echo "route-check-selftest: the check passed a router violation"; exit 1; fi
+	@grep '^FAIL router_violations' $(FLOW_BUILD)/route_check_func.log || \
+	  { echo "route-check-selftest: router violation not reported"; exit 1; }
+	@if $(MAKE) --no-print-directory route-check-func ROUTE_CHECK_SDC_func=$(abspath $(FLOW_BUILD))/route-selftest/bad.sdc \
+	    > $(FLOW_BUILD)/route-selftest/run2.log 2>&1; then \
+	  echo "route-check-selftest: the check passed a constraint on a missing port"; exit 1; fi
+	@grep 'a constraint matches nothing' $(FLOW_BUILD)/route-selftest/run2.log || \
+	  { echo "route-check-selftest: unmatched constraint not reported"; exit 1; }
+	@echo "route-check-selftest: the bad cases fail as they must"

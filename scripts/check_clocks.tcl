@@ -130,6 +130,9 @@ foreach corner $corners {
     set skew [expr {$late - $early}]
     result [expr {$skew <= $skew_limit}] skew_func_${group}_$corner \
       [format "%.1f ps (arrivals %.1f to %.1f, %d registers, limit %.0f)" $skew $early $late [dict size $times] $skew_limit]
+    set ordered [lsort -real -stride 2 -index 1 $times]
+    puts "INFO earliest_${group}_$corner [lrange $ordered 0 5]"
+    puts "INFO latest_${group}_$corner [lrange $ordered end-5 end]"
     if {$clock eq "core_clk"} {
       set core_times [dict merge $core_times $times]
     }
