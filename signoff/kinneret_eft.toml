@@ -69,6 +69,10 @@ load_ff = 4.0
 committed = "signoff/power_sources.toml"
 built = "build/flow/power_sources.toml"
 
+[[rebuilt]]
+committed = "handoff/chain_order.tsv"
+built = "build/flow/chain_order.tsv"
+
 # SCAN AND TEST STRUCTURE
 [[allow]]
 what = "latch"
@@ -123,3 +127,8 @@ reason = "fail bits held still while done is high, sampled after the synchronize
 what = "unread_input"
 names = ["evt_data[57]", "evt_data[58]", "evt_data[59]", "evt_data[60]", "evt_data[61]", "evt_data[62]", "evt_data[63]"]
 reason = "reserved bits of the event word, which the block does not read"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave answers IDLE and BUSY alike and treats NONSEQ and SEQ alike, so only htrans[1] is read"
