@@ -5,7 +5,7 @@ SIGNOFF_JOBS ?= 4
 include tools/tools.mk
 -include flow/flow.mk
 
-.PHONY: synth equiv equiv-routed early bench function model-test scan-proof scan-proof-selftest signoff ci FORCE
+.PHONY: synth equiv equiv-routed own-checks early bench function model-test scan-proof scan-proof-selftest signoff ci FORCE
 .DELETE_ON_ERROR:
 
 # SYNTHESIS
@@ -50,11 +50,18 @@ bench:
 function:
 	signoff run -j $(SIGNOFF_JOBS) signoff/kinneret_eft.toml --only lock,design,bench,coverage,mutants --out build/signoff-function
 
-# Full sign-off of the routed block, with the project's own checks of what the command does not
-# measure. It runs outside CI.
-signoff: final power-sources
+# OWN CHECKS
+# What the sign-off command does not measure, each with a bad case that must fail.
+OWN_CHECKS = check-clocks figures shift-ir chain-flush mbist-netlist reset-four-state
+OWN_SELFTESTS = $(addsuffix -selftest,$(OWN_CHECKS))
+
+own-checks: final
+	$(MAKE) -k $(OWN_CHECKS) $(OWN_SELFTESTS)
+
+# Full sign-off of the routed block, then the own checks. It runs outside CI.
+signoff: final power-sources chain-order
 	signoff run -j $(SIGNOFF_JOBS) signoff/kinneret_eft.toml --out build/signoff-full
-	$(MAKE) check-clocks
+	$(MAKE) own-checks
 
 # SCAN DATA PIN PROOF
 # The shift constraints disable the scan flops' D checks. The proof reads every flavour and corner of
@@ -80,5 +87,7 @@ model-test:
 
 # CONTINUOUS INTEGRATION
 ci: tools-check model-test scan-proof scan-proof-selftest function equiv check-floorplan check-floorplan-selftest \
-    early route-check route-check-selftest equiv-routed chain-order chain-order-selftest
+    early route-check route-check-selftest equiv-routed chain-order chain-order-selftest \
+    check-clocks check-clocks-selftest chain-flush chain-flush-selftest mbist-netlist mbist-netlist-selftest \
+    reset-four-state reset-four-state-selftest
 	@echo "ci: all checks passed"
