@@ -53,8 +53,12 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# MACRO GRID
+# MACRO GRIDS
 # The macros' supply pins run east and west on M4 and meet the M5 straps above them.
+# A two-port macro draws about 6.6 mW on an 8.4 um width, which two core M5 straps of each net
+# fed through single cuts from M6 could not carry (20 mV at a record macro). Its grid adds M5
+# straps every 1.08 um. M5 runs north and south, so the M6 tracks over it stay free for the
+# event and update wiring that crosses these macros.
 set macro_masters {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -62,5 +66,17 @@ foreach inst [$block getInsts] {
     lappend macro_masters [$master getName]
   }
 }
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid macros -layers {M4 M5}
+set regfile_masters [lsearch -all -inline $macro_masters fakeregfile*]
+set other_masters [lsearch -all -inline -not $macro_masters fakeregfile*]
+if {[llength $other_masters]} {
+  define_pdn_grid -name macros -voltage_domains CORE -macro -cells $other_masters -halo {1.0 1.0 1.0 1.0}
+  add_pdn_connect -grid macros -layers {M4 M5}
+}
+if {[llength $regfile_masters]} {
+  define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells $regfile_masters -halo {1.0 1.0 1.0 1.0}
+  add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.24 -pitch 0.72 -offset 0.3
+  add_pdn_stripe -grid regfiles -layer M6 -width 0.416 -spacing 0.124 -pitch 1.08 -offset 0.5
+  add_pdn_connect -grid regfiles -layers {M4 M5}
+  add_pdn_connect -grid regfiles -layers {M5 M6}
+  add_pdn_connect -grid regfiles -layers {M6 M7} -cut_pitch 0.078
+}
