@@ -57,11 +57,12 @@ set_disable_timing -from CLK -to D [get_cells -filter "ref_name =~ SDFHx*"]
 
 # FUNCTIONAL PINS
 # The tester holds the functional inputs still and does not strobe the functional outputs while
-# it shifts. Their paths are bounded to one tck period and have no hold check.
-set functional_inputs [get_ports {evt_valid evt_data[*] upd_ready hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+# it shifts. The inputs get the test-pin budget against tck, although they reach only D pins,
+# which shift does not time. The output paths are bounded to one tck period and have no hold check.
+set functional_inputs [get_ports {hresetn evt_valid evt_data[*] upd_ready hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
 set functional_outputs [get_ports {evt_ready upd_valid upd_data[*] hrdata[*] hreadyout hresp}]
-set_max_delay 5000 -ignore_clock_latency -from $functional_inputs
-set_false_path -hold -from $functional_inputs
+set_input_delay {*}$outside -max 2000 $functional_inputs
+set_input_delay {*}$outside -min 0 $functional_inputs
 set_max_delay 5000 -ignore_clock_latency -to $functional_outputs
 set_false_path -hold -to $functional_outputs
 

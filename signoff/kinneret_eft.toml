@@ -59,8 +59,16 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
-name = ["core_clk", "hclk", "tck", "core_rst_n", "hresetn", "trst_n", "test_mode", "evt_valid", "evt_data*", "evt_ready", "upd_valid", "upd_data*", "upd_ready", "hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready", "hrdata*", "hreadyout", "hresp"]
+name = ["core_clk", "hclk", "tck", "core_rst_n", "trst_n", "test_mode", "evt_ready", "upd_valid", "upd_data*", "hrdata*", "hreadyout", "hresp"]
 modes = ["shift"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# The tester holds the functional inputs still while it shifts, within the test-pin budget.
+[[timing.port]]
+name = ["hresetn", "evt_valid", "evt_data*", "upd_ready", "hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -107,6 +115,14 @@ reason = "IEEE 1149.1 TRST: asynchronous reset of the TAP's own flops, released 
 scheme = "synchroniser"
 from = ["u_ahb.core_request", "u_ahb.hclk_xrst_done", "u_ahb.cfg_request", "u_ahb.cfg_seen", "u_ahb.snap_request", "u_ahb.snap_seen", "u_ahb.retire_request", "u_ahb.retire_seen", "u_ahb.write_gray", "u_ahb.read_gray", "u_tap.bist_req", "u_mbist.done"]
 reason = "reset handshake, toggle handshakes, Gray pointers of the seed queue, BIST request and done"
+# The core-side stages are cleared by the crossing reset, which the BIST functional reset joins.
+gated_by = ["u_ahb.core_hold", "u_mbist.rst_func"]
+
+[[crossing]]
+scheme = "other"
+from = ["u_ahb.*"]
+to = ["scan_out*"]
+reason = "a chain tail in the hclk domain reaches scan_out, which nothing samples outside shift"
 
 [[crossing]]
 scheme = "qualified"
