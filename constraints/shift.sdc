@@ -53,7 +53,7 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # paths. The library conditions the D checks on SE low, but the timer falls back to the cell's
 # unconditioned check, so the check is disabled here. scripts/scan_data_pin.py proves from each
 # cell's next state that D is ignored while SE is high.
-set_disable_timing -from CLK -to D [get_cells -filter "ref_name =~ SDFHx*"]
+set_disable_timing -from CLK -to D [get_lib_cells -of_objects [get_cells -filter "ref_name =~ SDFHx*"]]
 
 # FUNCTIONAL PINS
 # The tester holds the functional inputs still and does not strobe the functional outputs while
