@@ -115,8 +115,10 @@ reason = "IEEE 1149.1 TRST: asynchronous reset of the TAP's own flops, released 
 scheme = "synchroniser"
 from = ["u_ahb.core_request", "u_ahb.hclk_xrst_done", "u_ahb.cfg_request", "u_ahb.cfg_seen", "u_ahb.snap_request", "u_ahb.snap_seen", "u_ahb.retire_request", "u_ahb.retire_seen", "u_ahb.write_gray", "u_ahb.read_gray", "u_tap.bist_req", "u_mbist.done"]
 reason = "reset handshake, toggle handshakes, Gray pointers of the seed queue, BIST request and done"
-# The core-side stages are cleared by the crossing reset, which the BIST functional reset joins.
-gated_by = ["u_ahb.core_hold", "u_mbist.rst_func"]
+# The core-side stages are cleared by the crossing reset, which the BIST functional reset joins,
+# the hclk-side stages by that reset once synchronized into hclk, and the TAP's done
+# synchronizer in Test-Logic-Reset.
+gated_by = ["u_ahb.core_hold", "u_mbist.rst_func", "u_ahb.u_sync_core_request.stage", "u_tap.state"]
 
 [[crossing]]
 scheme = "other"
