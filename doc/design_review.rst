@@ -64,25 +64,27 @@ First review
      - Status is done plus a fail bit per macro, done cleared at start; BIST
        select opens the gates on macro branches; the start is a synchronized
        level request with a rising-edge rule; ``trst_n`` resets the TAP.
-     - ``test=mbist``, ``test=mbist_fault`` (two runs); the four-state reset
-       run is not written yet
+     - ``test=mbist``, ``test=mbist_fault`` (two runs); ``make mbist-netlist``
+       on the final netlist; ``make reset-four-state``
    * - R7
      - In shift the hclk root belongs to no group.
      - serious
      - The hclk root takes G0's branch in test mode.
      - top level clock roots; ``test=resets`` (shift-clock phase needs all
-       three groups clocking); stagger and skew script not written yet
+       three groups clocking); ``make check-clocks`` (hclk-root sinks counted
+       in G0, both corners); ``make chain-flush`` (zero delay only)
    * - R8
      - Hold buffers exceed 7% of the cell area.
      - serious
      - Bank clocks no later than their registers; HB cells allowed; stagger only
        while ``scan_en`` is high.
-     - hold-buffer area script (not written yet)
+     - ``make figures`` (hold-buffer area by source and mode, 1.92% at most);
+       ``make check-clocks`` (bank clock lead at FF)
    * - R9
      - The IR limit was checked at the typical corner.
      - serious
      - Power corner at the slow corner.
-     - signoff ``ir`` at SS; shift IR script (not written yet)
+     - signoff ``ir`` at SS; ``make shift-ir`` at 0.63 V
    * - R10
      - The solver has no spare rate for commands.
      - minor
@@ -120,7 +122,8 @@ First review
      - The SRAMs are accessed during shift.
      - minor
      - Wrappers hold the enables low while ``test_mode`` is high.
-     - wrapper RTL; shift IR script (not written yet)
+     - wrapper RTL; ``make shift-ir`` counts 0.1 mW a macro, with vectorless
+       flop activity of 0.5 rather than the chain flush's activity
    * - R17
      - The planned outline does not give 62%.
      - minor

@@ -591,6 +591,17 @@ G0 take it through stagger delays, so that G2 fires first and G1 and G0
 follow, each at least 200 ps later at every corner. The hclk root takes G0's
 branch in test mode.
 
+Shift is timed with ``scan_en`` high. A scan flop then stores SI and never
+samples D, so the D-pin checks of the scan flops are disabled in the shift
+constraints, and only the chains between cells, through a lock-up latch at
+each group change, are timed there. Functional paths between groups are timed
+in the functional modes, where every group runs on core_clk without stagger.
+
+The chains are stitched by location after global placement, 16 of about 1,542
+cells. The chain-order description (``handoff/chain_order.tsv``, written from
+the final layout) maps every position of every chain to its register, with
+the group and the inversion at load and unload.
+
 .. list-table:: Shift groups
    :header-rows: 1
 
@@ -637,15 +648,19 @@ from the floorplan on. Nothing of ours lies on M7 inside a band. Signals use M2
 to M7, and M8 and M9 carry power only.
 
 The grid has M1 and M2 rails, M5 and M6 straps over cells and macros, M7
-straps only in the gaps between the bands, and an M8 and M9 mesh of 1.6 um
-straps at a 10 um pitch. Bumps stand on a 50 um checkerboard, VDD and VSS
-alternating, and each feeds the M9 straps under its 16 um pad.
+straps only in the gaps between the bands, and an M8 and M9 mesh of 1.8 um
+straps at a 5.6 um pitch (the kit allows 2 um at most, with 1 um between wide
+straps). Bumps stand on a 50 um checkerboard, VDD and VSS alternating, and
+each feeds every M9 strap of its net that lies under its 16 um pad, along the
+pad's whole height.
 
 Clocks and budgets
 ------------------
 
-Each of the four clock roots gets its own tree. The SRAM clock pins hang on
-their lane's tree. The stagger delays are eight HB4xp67 cells each, at least
+Each of the four clock roots gets its own tree, built with no skew spent on
+purpose, so that the 60 ps skew limit holds at every corner. The SRAM clock
+pins hang on their lane's tree, each through a buffer of its own fed three
+levels above the registers, so that a bank's clock leads its registers'. The stagger delays are eight HB4xp67 cells each, at least
 270 ps at the fast corner (33.8 ps a stage from the fast Liberty), so G1 follows
 G2 and G0 follows G1 by more than 200 ps at every corner.
 

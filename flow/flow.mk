@@ -127,12 +127,13 @@ power-sources: place
 	  BUMP_DEF=$(abspath $(FLOW_BUILD))/placed.def BUMP_TOML=$(abspath $(FLOW_BUILD))/power_sources.toml
 
 # PICTURE
-# The picture needs a build of OpenROAD with its GUI, run without a display.
+# The picture needs a build of OpenROAD with its GUI, run without a display. It shows the final
+# layout and is committed as doc/layout_final.png.
 .PHONY: picture
-picture: place
+picture: final
 	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$(PICTURE_EXE) RUN_SCRIPT=$(CURDIR)/flow/picture.tcl \
-	  RUN_LOG_NAME_STEM=picture PICTURE_DEF=$(abspath $(FLOW_BUILD))/placed.def \
-	  PICTURE_PNG=$(CURDIR)/doc/layout_placed.png
+	  RUN_LOG_NAME_STEM=picture PICTURE_DEF=$(abspath $(FLOW_BUILD))/final.def \
+	  PICTURE_PNG=$(CURDIR)/doc/layout_final.png
 
 # CLOCK TREE
 .PHONY: cts
