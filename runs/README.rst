@@ -92,6 +92,24 @@ runs that decided something are beside this file.
      - none at the route gate
      - 0
      - not read yet
+   * - 09 shift hold, tree and grid
+     - ``7ff206c``
+     - GDS and full sign-off
+     - +24.0
+     - 0
+     - +4.0 ps, every mode
+     - none at the route gate
+     - 0
+     - 32,678
+   * - 10 two-port macro grid, RTL freeze
+     - ``69a5b6a`` (layout), ``862b1b3`` (constraints)
+     - GDS and full sign-off
+     - +35.4
+     - 0
+     - +3.4 ps, every mode
+     - none at the route gate
+     - 0
+     - 32,588
 
 Area is placed cell area plus macro area. Run 04 came before the lane's second
 hand-off register (179 more flops a lane), which run 05 adds; its ten failing
