@@ -87,7 +87,7 @@ model-test:
 
 # CONTINUOUS INTEGRATION
 ci: tools-check model-test scan-proof scan-proof-selftest function equiv check-floorplan check-floorplan-selftest \
-    early route-check route-check-selftest equiv-routed chain-order chain-order-selftest \
+    early route-check route-check-selftest m7-bands m7-bands-selftest equiv-routed chain-order chain-order-selftest \
     check-clocks check-clocks-selftest chain-flush chain-flush-selftest mbist-netlist mbist-netlist-selftest \
     reset-four-state reset-four-state-selftest
 	@echo "ci: all checks passed"

@@ -233,3 +233,18 @@ route-check-selftest: final
 	@grep 'a constraint matches nothing' $(FLOW_BUILD)/route-selftest/run2.log || \
 	  { echo "route-check-selftest: unmatched constraint not reported"; exit 1; }
 	@echo "route-check-selftest: the bad cases fail as they must"
+
+# M7 RESERVATION AFTER ROUTING
+# No signal wire, via landing or patch of ours on M7 inside a reserved band of the routed DEF. The
+# bad case adds an M7 wire inside the first band.
+.PHONY: m7-bands m7-bands-selftest
+m7-bands: final
+	python3 scripts/m7_bands.py $(FLOW_BUILD)/final.def
+
+m7-bands-selftest: final
+	python3 tests/cases/m7_band_wire.py $(FLOW_BUILD)/final.def $(FLOW_BUILD)/m7_band_wire.def
+	@if python3 scripts/m7_bands.py $(FLOW_BUILD)/m7_band_wire.def > $(FLOW_BUILD)/m7_selftest.log; then \
+	  echo "m7-bands-selftest: the check passed a wire inside a band"; exit 1; fi
+	@grep '^FAIL m7_signal_bands 1 ' $(FLOW_BUILD)/m7_selftest.log || \
+	  { echo "m7-bands-selftest: the wire was not reported"; cat $(FLOW_BUILD)/m7_selftest.log; exit 1; }
+	@echo "m7-bands-selftest: the bad case fails as it must"
