@@ -48,7 +48,7 @@ crossing reset once it is synchronized into hclk, and the TAP's synchronizer
 of BIST done by Test-Logic-Reset. Both clears now stand under ``gated_by``.
 The crossings check alone, run after the change on the same layout
 (``--only crossings``), passes 12 of 12. A full run with the corrected entry
-has not been made.
+has since passed (run 11).
 
 Own checks on the same layout (``make own-checks``) all pass, and every bad
 case fails as it must:

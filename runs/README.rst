@@ -110,6 +110,15 @@ runs that decided something are beside this file.
      - none at the route gate
      - 0
      - 32,588
+   * - 11 full sign-off passes
+     - ``c5775a5`` (layout of ``69a5b6a``)
+     - full sign-off, SIGNOFF PASS
+     - +35.4
+     - 0
+     - +3.4 ps, every mode
+     - none at the route gate
+     - 0
+     - 32,588
 
 Area is placed cell area plus macro area. Run 04 came before the lane's second
 hand-off register (179 more flops a lane), which run 05 adds; its ten failing
