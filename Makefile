@@ -4,6 +4,10 @@ SIGNOFF_JOBS ?= 4
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/eco.mk
+-include flow/handoff.mk
+-include flow/capture.mk
+-include flow/ir.mk
 
 .PHONY: synth equiv equiv-routed own-checks early bench function model-test scan-proof scan-proof-selftest signoff ci FORCE
 .DELETE_ON_ERROR:
@@ -11,7 +15,9 @@ include tools/tools.mk
 # SYNTHESIS
 SYNTH_DIR = build/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/kinneret_eft.v
-SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv) $(wildcard constraints/*.sdc)) $(synthesis_inputs)
+# The constraints of the three sign-off modes; capture is timed on the routed block only.
+SYNTH_CONSTRAINTS = constraints/common.sdc constraints/func.sdc constraints/mbist.sdc constraints/shift.sdc
+SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv) $(SYNTH_CONSTRAINTS)) $(synthesis_inputs)
 SYNTH_HASH := $(shell (echo LANES=$(LANES) $(synthesis_version); sha256sum $(SYNTH_INPUTS)) | sha256sum | cut -c1-16)
 
 synth: $(SYNTH_NETLIST)
