@@ -8,6 +8,7 @@ include tools/tools.mk
 -include flow/handoff.mk
 -include flow/capture.mk
 -include flow/ir.mk
+-include flow/paths.mk
 
 .PHONY: synth equiv equiv-routed own-checks early bench function model-test scan-proof scan-proof-selftest signoff ci FORCE
 .DELETE_ON_ERROR:
