@@ -59,16 +59,26 @@ function:
 
 # OWN CHECKS
 # What the sign-off command does not measure, each with a bad case that must fail.
-OWN_CHECKS = check-clocks figures shift-ir chain-flush mbist-netlist reset-four-state
+OWN_CHECKS = check-clocks figures shift-ir chain-flush mbist-netlist reset-four-state capture-timing
 OWN_SELFTESTS = $(addsuffix -selftest,$(OWN_CHECKS))
+# Read from the full sign-off run's reports once it has passed.
+REPORT_CHECKS = worst-paths ir-maps
 
 own-checks: final
 	$(MAKE) -k $(OWN_CHECKS) $(OWN_SELFTESTS)
 
 # Full sign-off of the routed block, then the own checks. It runs outside CI.
+SIGNOFF_FLAGS ?=
 signoff: final power-sources chain-order
-	signoff run -j $(SIGNOFF_JOBS) signoff/kinneret_eft.toml --out build/signoff-full
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/kinneret_eft.toml --out build/signoff-full
 	$(MAKE) own-checks
+	$(MAKE) -k $(REPORT_CHECKS) $(addsuffix -selftest,$(REPORT_CHECKS))
+
+# A release is the full sign-off with the release bars, under which an open item fails, and its
+# figures recorded in runs/signoff.csv.
+.PHONY: release
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS="--release --record"
 
 # SCAN DATA PIN PROOF
 # The shift constraints disable the scan flops' D checks. The proof reads every flavour and corner of
@@ -96,5 +106,5 @@ model-test:
 ci: tools-check model-test scan-proof scan-proof-selftest function equiv check-floorplan check-floorplan-selftest \
     early route-check route-check-selftest m7-bands m7-bands-selftest equiv-routed chain-order chain-order-selftest \
     check-clocks check-clocks-selftest chain-flush chain-flush-selftest mbist-netlist mbist-netlist-selftest \
-    reset-four-state reset-four-state-selftest
+    reset-four-state reset-four-state-selftest capture-timing capture-timing-selftest
 	@echo "ci: all checks passed"

@@ -289,6 +289,50 @@ def hazard():
     case.seeds([(ox + 8, oy + 8) for ox, oy in origins])
     for _ in range(400):
         hit(rng.choice(origins), rng.randint(5, 10), rng.randint(5, 10), rng.randint(0, 2))
+
+    # stale pixels after the window widens
+    # Each pair of equal seeds puts one track in each lane. Under a 40-unit window two test rows of
+    # a track are filled and then written twice more, which scrubs every pixel but the last one.
+    # Once the window is widened, the row beside each test row is swept column by column, and a
+    # test pixel left unscrubbed would make the y axis valid there. Tracks 0 and 1 test rows 9 and
+    # 6, tracks 2 and 3 rows 8 and 7, so every bank is covered, and the two orders of the last
+    # writes leave column 15 or column 0 under test. The sweep runs toward the column under test,
+    # so the x axis is valid when it gets there. Four events beside a swept row end the batch
+    # with a solvable fit, so an extra term changes the flow. Batches of 36 events hold the
+    # centroid near the patch centre, which keeps re-bases from clearing the rows.
+    bases = [(1200 + 64 * n, 1200) for n in range(4)]
+    case.seeds([(ox + 8, oy + 8) for ox, oy in bases for _ in range(LANES)])
+    tests = [[(9, 10), (6, 5)], [(9, 10), (6, 5)], [(8, 9), (7, 6)], [(8, 9), (7, 6)]]
+    orders = [(15, 0), (0, 15), (15, 0), (0, 15)]
+    case.write(ADDR_BATCH, 36)
+    case.write(ADDR_WINDOW, 40 | (3 << 16))
+    case.idle()
+    ts = (ts | 0xFFFF) + 1 + 0x2100
+    start = ts
+    for column in range(16):
+        ts += 1
+        for n, (ox, oy) in enumerate(bases):
+            for row, _ in tests[n]:
+                case.event(ox + column, oy + row, ts, rng.randrange(2))
+    for step in range(2):
+        ts = start + 100 * (step + 1)
+        for n, (ox, oy) in enumerate(bases):
+            for row, _ in tests[n]:
+                case.event(ox + orders[n][step], oy + row, ts, rng.randrange(2))
+    case.write(ADDR_WINDOW, 2048 | (3 << 16))
+    case.idle()
+    for step in range(16):
+        ts += 20
+        for n, (ox, oy) in enumerate(bases):
+            column = step if orders[n][0] == 15 else 15 - step
+            for _, reader in tests[n]:
+                case.event(ox + column, oy + reader, ts, rng.randrange(2))
+    for column in range(6, 10):
+        ts += 3
+        for n, (ox, oy) in enumerate(bases):
+            case.event(ox + column, oy + tests[n][0][1] + 1, ts, rng.randrange(2))
+    assert all(case.model.records[slot].ox in [ox for ox, _ in bases] for slot in range(SLOTS)
+               if case.model.records[slot].oy == 1200)
     case.finish()
 
 
@@ -684,18 +728,95 @@ def slots_case():
     case.idle()
 
     # AGE CLOSE JUST AFTER A BATCH OPENS
-    # The scan reaches each slot one event after the event that opened its batch.
+    # The scan reaches each slot one event after the event that opened its batch, once too early
+    # for the age close and once just in time. A second event for the slot follows at once, so a
+    # wrong decision at the scan shows in the batch count.
     case.write(ADDR_BATCH, 16 | (1000 << 8))
     case.idle()
     for slot in (0, 17, 31):
-        while case.model.count[slot]:
-            elsewhere(400)
-        while case.model.scan_index != (slot - 1) % SLOTS:
-            elsewhere(1)
-        feed(slot, 1, 1)
-        elsewhere(1)
-        for _ in range(SLOTS):
-            elsewhere(40)
+        for gap in (1, 1000):
+            while case.model.count[slot]:
+                elsewhere(400)
+            while case.model.scan_index != (slot - 1) % SLOTS:
+                elsewhere(1)
+            feed(slot, 1, 1)
+            elsewhere(gap)
+            feed(slot, 1, 1)
+            for _ in range(SLOTS):
+                elsewhere(40)
+
+    # CLEAR OF A PARTIAL BATCH, EVERY SLOT
+    # Every slot holds five events of an open batch when it is retired, and its next track must
+    # start from empty sums.
+    case.write(ADDR_BATCH, 16)
+    case.idle()
+    for slot in range(SLOTS):
+        case.host_retire(slot)
+    case.idle()
+    grid = [(2408 + 64 * (n % 8), 2408 + 64 * (n // 8)) for n in range(SLOTS)]
+    case.seeds([(ox + 8, oy + 8) for ox, oy in grid])
+    assert [origin(slot) for slot in range(SLOTS)] == grid
+    for _ in range(5):
+        for slot in range(SLOTS):
+            feed(slot, 1, 1)
+    for slot in range(SLOTS):
+        case.host_retire(slot)
+    case.idle()
+    case.seeds([(ox + 8, oy + 8) for ox, oy in grid])
+    for _ in range(16):
+        for slot in range(SLOTS):
+            feed(slot, 1, 1)
+    case.idle()
+
+    # OVERLAP ACROSS EACH BLOCK EDGE
+    # The grid origins sit at 8 in their 16-pixel block, so a probe 15 pixels away crosses into the
+    # next block on one axis and stays in the same block on the other. A probe that overlaps a lane 0
+    # track must go to lane 1 while lane 0 has a free slot. A lane 1 track is probed with a pair as
+    # above, whose second seed must stay in lane 0.
+    crossings = ((-15, 0), (15, 0), (0, -15), (0, 15))
+
+    def seed_probes(targets, lanes):
+        case.seeds([(ox - dox + 8, oy - doy + 8) for ox, oy, dox, doy in targets])
+        placed = [(word >> 116) & 0x7F for word in case.expected[-len(targets):]]
+        assert all(slot // 16 == lane for slot, lane in zip(placed, lanes)), (targets, placed)
+        for slot in placed:
+            case.host_retire(slot)
+        case.idle()
+
+    def probe_lane_zero(tracks):
+        for dox, doy in crossings:
+            for start in range(0, len(tracks), 8):
+                targets = [origin(slot) + (dox, doy) for slot in tracks[start:start + 8]]
+                seed_probes(targets, [1] * len(targets))
+
+    def probe_lane_one(tracks):
+        for dox, doy in crossings:
+            for start in range(0, len(tracks), 4):
+                targets = [origin(slot) + (dox, doy) for slot in tracks[start:start + 4] for _ in range(2)]
+                seed_probes(targets, [0] * len(targets))
+
+    # Lane 0 first, with one lane 0 slot and the top of lane 1 free
+    for slot in [15] + list(range(24, SLOTS)):
+        case.host_retire(slot)
+    case.idle()
+    probe_lane_zero(list(range(15)))
+    case.seeds([(grid[15][0] + 8, grid[15][1] + 8)])
+    case.host_retire(0)
+    case.idle()
+    probe_lane_zero([15])
+    case.seeds([(ox + 8, oy + 8) for ox, oy in grid[:1] + grid[24:]])
+    assert [origin(slot) for slot in range(SLOTS)] == grid
+
+    # Then lane 1, with the top of lane 0 and one lane 1 slot free
+    for slot in list(range(8, 17)):
+        case.host_retire(slot)
+    case.idle()
+    probe_lane_one(list(range(17, SLOTS)))
+    case.seeds([(ox + 8, oy + 8) for ox, oy in grid[8:17]])
+    for slot in list(range(8, 16)) + [17]:
+        case.host_retire(slot)
+    case.idle()
+    probe_lane_one([16])
     case.finish()
 
 
