@@ -40,7 +40,7 @@ equiv: $(SYNTH_NETLIST)
 # The routed netlist against the RTL, with the scan chains stitched and scan_en held low.
 equiv-routed: final
 	@test "$(LANES)" = 2 || { echo "equiv-routed: the reference is written at LANES = 2"; exit 1; }
-	$(call check_routed_equivalence,build/equiv-routed,$(FLOW_RESULTS)/6_final.v,$(SYNTH_DIR))
+	$(call check_routed_equivalence,build/equiv-routed,$(FINAL_NETLIST_V),$(SYNTH_DIR))
 
 # LAYOUT
 # The layout starts from the synthesized netlist, so a change of the RTL reaches it.

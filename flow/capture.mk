@@ -1,8 +1,8 @@
 # CAPTURE TIMING
 # Capture is not a sign-off mode. The routed block is timed in it at SS and at FF, each corner in a
 # session of its own, and the FF session writes the capture mask of the endpoints that miss.
-CAPTURE_DB   ?= $(FLOW_RESULTS)/6_final.odb
-CAPTURE_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+CAPTURE_DB   ?= $(FINAL_DB)
+CAPTURE_SPEF ?= $(FINAL_SPEF)
 CAPTURE_SDC  ?= $(CURDIR)/constraints/capture.sdc
 CAPTURE_MASK_LISTED ?= $(CURDIR)/handoff/capture_mask.tsv
 CAPTURE_CHAIN_ORDER ?= $(CURDIR)/handoff/chain_order.tsv

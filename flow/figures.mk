@@ -5,14 +5,14 @@ $(FLOW_HOOKS)/config.mk:
 	mkdir -p $(FLOW_HOOKS)
 	cp $(FLOW_SOURCES) $(FLOW_HOOKS)/
 
-flow_results_for = $(if $(filter $(FLOW_RESULTS)/%,$(1)),$(2),$(FLOW_HOOKS)/config.mk)
+flow_results_for = $(if $(filter $(FLOW_RESULTS)/% $(ECO_DIR)/%,$(1)),$(2),$(FLOW_HOOKS)/config.mk)
 
 # SHIFT IR
 # Cell power is taken in the place-and-route tool, and the grid is solved in the open tool, whose
 # solver the sign-off IR check runs. The load case and the limit are the script's defaults.
 GRID_EXE         ?= openroad
-SHIFT_IR_DEF     ?= $(FLOW_RESULTS)/6_final.def
-SHIFT_IR_SPEF    ?= $(FLOW_RESULTS)/6_final.spef
+SHIFT_IR_DEF     ?= $(FINAL_DEF)
+SHIFT_IR_SPEF    ?= $(FINAL_SPEF)
 SHIFT_IR_SOURCES ?= $(FLOW_BUILD)/power_sources.toml
 SHIFT_IR_SDC     ?= $(abspath $(dir $(FLOW_SDC)))/shift.sdc
 SHIFT_IR_OUT      = $(abspath $(FLOW_BUILD))/shift_ir
@@ -62,7 +62,7 @@ shift-ir-selftest: $(call flow_results_for,$(SHIFT_IR_DEF),final power-sources)
 # HOLD BUFFERS, SLVT AND UTILIZATION
 # Hold cells are traced back through the stage databases, and each mode's constraints tell
 # which of them it checks.
-FIGURES_DB           ?= $(FLOW_RESULTS)/6_final.odb
+FIGURES_DB           ?= $(FINAL_DB)
 FIGURES_FLOORPLAN_DB ?= $(FLOW_RESULTS)/2_floorplan.odb
 FIGURES_STAGE_DBS    ?= $(addprefix $(FLOW_RESULTS)/,3_place.odb 4_cts.odb 5_route.odb)
 FIGURES_SDC_DIR       = $(abspath $(dir $(FLOW_SDC)))

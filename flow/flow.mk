@@ -12,6 +12,16 @@ FLOW_SOURCES  = $(addprefix flow/,$(FLOW_HOOK_FILES))
 FLOW_HOOKS    = $(abspath $(FLOW_BUILD))/hooks
 FLOW_RESULTS  = $(abspath $(FLOW_BUILD))/results/asap7/kinneret_eft/base
 
+# FINAL LAYOUT FILES
+# The ECO stage after routing writes them, and every reader of the routed layout takes them.
+ECO_DIR          = $(abspath $(FLOW_BUILD))/eco
+FINAL_DB         = $(ECO_DIR)/7_eco.odb
+FINAL_DEF        = $(ECO_DIR)/7_eco.def
+FINAL_NETLIST_V  = $(ECO_DIR)/7_eco.v
+FINAL_SPEF       = $(ECO_DIR)/7_eco.spef
+FINAL_GDS        = $(ECO_DIR)/7_eco.gds
+FINAL_DRC_REPORT = $(ECO_DIR)/7_eco_drc.rpt
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_HOOKS)/config.mk \
 	WORK_HOME=$(abspath $(FLOW_BUILD)) \
@@ -103,7 +113,7 @@ CHAIN_ORDER = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/chain_order.tcl \
 # The description is written from the final database.
 .PHONY: chain-order
 chain-order: final
-	$(CHAIN_ORDER) RUN_LOG_NAME_STEM=chain_order CHAIN_DESIGN=$(abspath $(FLOW_BUILD))/final.def \
+	$(CHAIN_ORDER) RUN_LOG_NAME_STEM=chain_order CHAIN_DESIGN=$(FINAL_DEF) \
 	  CHAIN_ORDER=$(abspath $(FLOW_BUILD))/chain_order.tsv
 
 # The bad case moves one scan input onto another chain. The check must fail on it.
@@ -152,27 +162,32 @@ route: cts
 gds: route
 	$(ORFS) $(ORFS_KEEP_SYNTH) finish
 
+# FINAL LAYOUT
+# The final DEF and GDS are the ECO stage's outputs. Each is replaced only when its content
+# differs, and by a rename, so that a reader of an unchanged or open file is not disturbed.
 .PHONY: final
-final: gds
-	cp $(FLOW_RESULTS)/6_final.def $(FLOW_BUILD)/final.def
-	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_BUILD)/final.gds
+final: eco
+	@cmp -s $(FINAL_DEF) $(FLOW_BUILD)/final.def || \
+	  { cp $(FINAL_DEF) $(FLOW_BUILD)/final.def.new && mv $(FLOW_BUILD)/final.def.new $(FLOW_BUILD)/final.def; }
+	@cmp -s $(FINAL_GDS) $(FLOW_BUILD)/final.gds || \
+	  { cp $(FINAL_GDS) $(FLOW_BUILD)/final.gds.new && mv $(FLOW_BUILD)/final.gds.new $(FLOW_BUILD)/final.gds; }
 
 # CLOCK CHECK
 # Skew, stagger and bank clock arrival on the final database, with both corners' parasitics.
 CHECK_CLOCKS = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clocks.tcl \
-	CLOCK_CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	CLOCK_CHECK_SPEF=$(FINAL_SPEF) \
 	CLOCK_CHECK_FUNC_SDC=$(abspath $(FLOW_SDC)) \
 	CLOCK_CHECK_SHIFT_SDC=$(abspath $(dir $(FLOW_SDC)))/shift.sdc
 
 .PHONY: check-clocks
 check-clocks: final
-	$(CHECK_CLOCKS) RUN_LOG_NAME_STEM=check_clocks CLOCK_CHECK_DB=$(FLOW_RESULTS)/6_final.odb
+	$(CHECK_CLOCKS) RUN_LOG_NAME_STEM=check_clocks CLOCK_CHECK_DB=$(FINAL_DB)
 
 # The bad cases bypass G1's stagger delay, and ask for skew under 1 ps. The check must fail on both.
 .PHONY: check-clocks-selftest
 check-clocks-selftest: final
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/clock_stagger_bypassed.tcl RUN_LOG_NAME_STEM=clock_case \
-	  CASE_INPUT=$(FLOW_RESULTS)/6_final.odb CASE_OUTPUT=$(abspath $(FLOW_BUILD))/stagger_bypassed.odb
+	  CASE_INPUT=$(FINAL_DB) CASE_OUTPUT=$(abspath $(FLOW_BUILD))/stagger_bypassed.odb
 	@if $(CHECK_CLOCKS) RUN_LOG_NAME_STEM=check_clocks_bypassed CLOCK_CHECK_SPEF= \
 	    CLOCK_CHECK_DB=$(abspath $(FLOW_BUILD))/stagger_bypassed.odb > $(FLOW_BUILD)/clock_selftest.log 2>&1; then \
 	  echo "check-clocks-selftest: the check passed a bypassed stagger delay"; exit 1; \
@@ -180,7 +195,7 @@ check-clocks-selftest: final
 	@grep -q '^FAIL stagger_g2_g1_fast' $(FLOW_BUILD)/clock_selftest.log || \
 	  { echo "check-clocks-selftest: bypassed stagger not reported"; exit 1; }
 	@if $(CHECK_CLOCKS) RUN_LOG_NAME_STEM=check_clocks_tight CLOCK_SKEW_LIMIT=1 \
-	    CLOCK_CHECK_DB=$(FLOW_RESULTS)/6_final.odb > $(FLOW_BUILD)/clock_selftest_limit.log 2>&1; then \
+	    CLOCK_CHECK_DB=$(FINAL_DB) > $(FLOW_BUILD)/clock_selftest_limit.log 2>&1; then \
 	  echo "check-clocks-selftest: the check passed a skew limit of 1 ps"; exit 1; \
 	fi
 	@grep -q '^FAIL skew_func_core_clk_slow' $(FLOW_BUILD)/clock_selftest_limit.log || \
@@ -195,9 +210,9 @@ check-clocks-selftest: final
 # Router violations, unrouted nets, macros, supply pins, unconstrained endpoints, constraints that
 # match nothing, and slack at both corners, each mode in a run of its own. Misses under a key of
 # signoff/pending are reported as listed.
-ROUTE_CHECK_DB   ?= $(FLOW_RESULTS)/6_final.odb
-ROUTE_CHECK_SPEF ?= $(FLOW_RESULTS)/6_final.spef
-ROUTE_DRC_REPORT ?= $(abspath $(FLOW_BUILD))/reports/asap7/kinneret_eft/base/5_route_drc.rpt
+ROUTE_CHECK_DB   ?= $(FINAL_DB)
+ROUTE_CHECK_SPEF ?= $(FINAL_SPEF)
+ROUTE_DRC_REPORT ?= $(FINAL_DRC_REPORT)
 ROUTE_CHECK_MODES = func shift mbist
 
 .PHONY: route-check

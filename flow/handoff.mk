@@ -1,11 +1,11 @@
 # HAND-OFF VIEWS
-# Written from the final routed database. An ECO stage points these at its own results.
+# Written from the final layout, which the ECO stage after routing writes.
 HANDOFF_DIR     ?= build/handoff
-HANDOFF_DB      ?= $(FLOW_RESULTS)/6_final.odb
-HANDOFF_DEF     ?= $(FLOW_RESULTS)/6_final.def
-HANDOFF_NETLIST ?= $(FLOW_RESULTS)/6_final.v
-HANDOFF_SPEF    ?= $(FLOW_RESULTS)/6_final.spef
-HANDOFF_GDS     ?= $(FLOW_RESULTS)/6_final.gds
+HANDOFF_DB      ?= $(FINAL_DB)
+HANDOFF_DEF     ?= $(FINAL_DEF)
+HANDOFF_NETLIST ?= $(FINAL_NETLIST_V)
+HANDOFF_SPEF    ?= $(FINAL_SPEF)
+HANDOFF_GDS     ?= $(FINAL_GDS)
 HANDOFF_WORK    ?= $(abspath $(FLOW_BUILD))/handoff
 # The SDC files are written and read back by the open timer alone.
 HANDOFF_TIMER   ?= sta
