@@ -1,5 +1,5 @@
 NSIM_BUILD ?= build/nsim
-FINAL_NETLIST ?= build/flow/results/asap7/kinneret_eft/base/6_final.v
+FINAL_NETLIST ?= $(FINAL_NETLIST_V)
 CHAIN_ORDER_FILE ?= build/flow/chain_order.tsv
 NSIM_THREADS ?= 4
 
