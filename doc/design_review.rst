@@ -34,16 +34,16 @@ First review
      - serious
      - Generation bumped at every seed, re-base and retirement; clear tokens
        empty the accumulator and drop a waiting batch.
-     - ``test=retire`` and ``test=slots`` (re-seed after a retirement with a
-       partial accumulator, compared with the model); a retirement with a closed
-       batch waiting in the hand-off is not directed yet
+     - ``test=retire`` and ``test=slots`` (re-seed of every slot after a
+       retirement with a partial accumulator, compared with the model); a
+       retirement with a closed batch waiting in the hand-off is not directed yet
    * - R3
      - An output stall lets an open batch grow past its widths.
      - serious
      - Batches capped at 64 events; a lane with a full batch and a busy hand-off
        holds, and back-pressure reaches ``evt_ready``.
-     - ``test=stall`` (10,000 cycles of stall, every lane saturated, model
-       compare after release)
+     - ``test=stall`` (10,000 cycles of stall and twelve shorter ones, every
+       lane saturated, model compare after release)
    * - R4
      - A reset of one domain corrupts the seed queue and the handshakes, and
        seeds are accepted while the core is in reset.
@@ -102,7 +102,8 @@ First review
      - Overlapping seeds and splits go to another lane when one has a free
        slot; throughput stated as one event per 2k cycles.
      - ``test=hazard`` (two and three overlapping tracks), ``test=slots``
-       (overlap at the patch edges), ``test=workload``
+       (overlap at the patch edges, and across each block edge of every slot),
+       ``test=workload``
    * - R13
      - One March count does not fit two macro depths.
      - minor

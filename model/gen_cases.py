@@ -333,6 +333,21 @@ def hazard():
             case.event(ox + column, oy + tests[n][0][1] + 1, ts, rng.randrange(2))
     assert all(case.model.records[slot].ox in [ox for ox, _ in bases] for slot in range(SLOTS)
                if case.model.records[slot].oy == 1200)
+
+    # back-to-back jobs on adjacent rows at every height
+    # A pair of tracks again, one in each lane. Each row gets a support event in column 7 and then
+    # two jobs in column 8, the first on the row above (or below) and the second on the row itself,
+    # which takes that neighbour by forwarding. A batch is one pass over the rows.
+    ox, oy = 1600, 1600
+    case.seeds([(ox + 8, oy + 8)] * LANES)
+    case.write(ADDR_BATCH, 45)
+    case.idle()
+    for step, rows in ((1, range(14, -1, -1)), (-1, range(1, 16))):
+        for row in rows:
+            for u, v in ((7, row), (8, row + step), (8, row)):
+                ts += rng.randint(5, 40)
+                case.event(ox + u, oy + v, ts, rng.randrange(2))
+    assert [(record.ox, record.oy) for record in case.model.records].count((ox, oy)) == LANES
     case.finish()
 
 
@@ -344,13 +359,26 @@ def stall():
     centres = [(64 + 48 * i, 64 + 48 * j) for j in range(4) for i in range(4)]
     case.seeds([centre for centre in centres for _ in range(LANES)])
     edges = [Edge(rng) for _ in centres]
-    case.stall(10000)
     ts = 0x7FFF0000
-    for _ in range(3000):
-        area = rng.randrange(len(centres))
-        u, v = edges[area].pixel()
-        ts += rng.randint(0, 3)
-        case.event(centres[area][0] - 8 + u, centres[area][1] - 8 + v, ts, rng.randrange(2))
+
+    def burst(count):
+        nonlocal ts
+        for _ in range(count):
+            area = rng.randrange(len(centres))
+            u, v = edges[area].pixel()
+            ts += rng.randint(0, 3)
+            case.event(centres[area][0] - 8 + u, centres[area][1] - 8 + v, ts, rng.randrange(2))
+
+    case.stall(10000)
+    burst(3000)
+
+    # Shorter stalls fill the output ring again. A brief stall ahead of each one leaves a few words
+    # in the ring, so its pointers stand in another place every time it fills.
+    for _ in range(12):
+        case.stall(rng.randint(20, 120))
+        burst(rng.randint(60, 200))
+        case.stall(rng.randint(300, 1200))
+        burst(rng.randint(150, 450))
     assert case.stream_idles == 0
     case.finish()
 
@@ -756,16 +784,49 @@ def slots_case():
     grid = [(2408 + 64 * (n % 8), 2408 + 64 * (n // 8)) for n in range(SLOTS)]
     case.seeds([(ox + 8, oy + 8) for ox, oy in grid])
     assert [origin(slot) for slot in range(SLOTS)] == grid
+    alternating = [16 * lane + track for track in range(16) for lane in range(LANES)]
     for _ in range(5):
-        for slot in range(SLOTS):
+        for slot in alternating:
             feed(slot, 1, 1)
     for slot in range(SLOTS):
         case.host_retire(slot)
     case.idle()
     case.seeds([(ox + 8, oy + 8) for ox, oy in grid])
-    for _ in range(16):
-        for slot in range(SLOTS):
-            feed(slot, 1, 1)
+
+    # The new tracks sweep their rows from the patch edges inward, so every row is read as a
+    # neighbour while each batch keeps its centroid at the patch centre. The lanes take turns,
+    # because a backlog in the event buffer would outlast the quiet time of the idle points.
+    for row in [row for pair in zip(range(8), range(15, 7, -1)) for row in pair]:
+        for column in (7, 8):
+            for slot in alternating:
+                ox, oy = origin(slot)
+                case.event(ox + column, oy + row, tick(rng.randint(0, 2)), rng.randrange(2))
+    case.idle()
+
+    # AGE CLOSE FROM THE TABLE
+    # In every slot the scan meets an open batch one unit before its age and then exactly at it,
+    # each time followed by another event for the slot. A bit lost from the stored first timestamp
+    # moves one of the two decisions. The events sit at the patch centre, so no re-base follows.
+    def centre(slot, step):
+        ox, oy = origin(slot)
+        case.event(ox + 8, oy + 8, tick(step), rng.randrange(2))
+
+    case.write(ADDR_BATCH, 16 | (1000 << 8))
+    case.idle()
+    for slot in range(SLOTS):
+        while case.model.count[slot] or case.model.scan_index == slot:
+            elsewhere(400)
+        centre(slot, 1)
+        opened = ts
+        for age in (999, 1000):
+            while case.model.scan_index != slot:
+                elsewhere(0)
+            ts = opened + age - 1
+            elsewhere(1)
+            centre(slot, 0)
+    for _ in range(SLOTS):
+        elsewhere(40)
+    case.write(ADDR_BATCH, 16)
     case.idle()
 
     # OVERLAP ACROSS EACH BLOCK EDGE
