@@ -59,8 +59,8 @@ function:
 
 # OWN CHECKS
 # What the sign-off command does not measure, each with a bad case that must fail.
-OWN_CHECKS = check-clocks figures shift-ir chain-flush mbist-netlist reset-four-state capture-timing
-OWN_SELFTESTS = $(addsuffix -selftest,$(OWN_CHECKS))
+OWN_CHECKS = check-clocks figures shift-ir chain-flush mbist-netlist reset-four-state capture-timing handoff-check
+OWN_SELFTESTS = $(addsuffix -selftest,$(OWN_CHECKS)) eco-selftest
 # Read from the full sign-off run's reports once it has passed.
 REPORT_CHECKS = worst-paths ir-maps
 
@@ -106,5 +106,5 @@ model-test:
 ci: tools-check model-test scan-proof scan-proof-selftest function equiv check-floorplan check-floorplan-selftest \
     early route-check route-check-selftest m7-bands m7-bands-selftest equiv-routed chain-order chain-order-selftest \
     check-clocks check-clocks-selftest chain-flush chain-flush-selftest mbist-netlist mbist-netlist-selftest \
-    reset-four-state reset-four-state-selftest capture-timing capture-timing-selftest
+    reset-four-state reset-four-state-selftest capture-timing capture-timing-selftest handoff-check handoff-check-selftest
 	@echo "ci: all checks passed"
