@@ -493,7 +493,12 @@ Note that ``hresetn`` is timed as an AHB input and must be synchronous to
 domain.
 
 Every budget assumes a ``BUFx2_ASAP7_75t_R`` driving each input and 4 fF on
-each output. A heavier load on an output comes out of the top's share. In mode
+each output. A heavier load on an output comes out of the top's share. The
+hold slacks above include that driver's own delay. Timed without it, as the
+Liberty models of the hand-off views are, the worst functional hold at the
+inputs is -4.7 ps at SS, -6.2 ps at FF and -7.3 ps at TT (``make handoff``),
+so the top must drive every input through a cell at least as slow as
+``BUFx2_ASAP7_75t_R``, or add the same delay in front of the pin. In mode
 shift the tester holds the functional inputs still and does not strobe the
 functional outputs.
 
@@ -1055,11 +1060,43 @@ them is an estimate:
 Hand-off views
 --------------
 
-``make handoff`` writes the views for chip integration to ``build/handoff/``:
-the layout (``kinneret_eft.gds``), its abstract (``kinneret_eft.lef``),
-Liberty models of mode func at the SS, FF and TT corners
-(``kinneret_eft_func_ss.lib``, ``kinneret_eft_func_ff.lib``,
-``kinneret_eft_func_tt.lib``), the routed netlist (``kinneret_eft.v``) with
-its parasitics (``kinneret_eft.spef``), and the constraints of modes func,
-shift and mbist (``kinneret_eft_func.sdc``, ``kinneret_eft_shift.sdc``,
-``kinneret_eft_mbist.sdc``).
+``make handoff`` writes the views for chip integration to ``build/handoff/``
+from the final layout (the output of the ECO stage after routing), and
+``make handoff-check`` holds them against the routed block. None of them is
+committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``kinneret_eft.gds``
+     - The final GDS, as sign-off reads it. The macros are black boxes in it.
+   * - ``kinneret_eft.lef``
+     - Abstract, CLASS BLOCK at the die size. Signal pins on their edge and
+       layer as routed, VDD and VSS as pins on the 48 M9 straps each. M1 to M6
+       and M8 are blocked over the die. M7 is blocked except in the 23
+       reserved bands, and M9 except over the supply straps.
+   * - ``kinneret_eft_func_ss.lib``, ``_ff.lib``, ``_tt.lib``
+     - Timing models of mode func, each written in a session with its corner
+       alone, from the functional constraints without the board drivers.
+       They carry the 5% derates in their port checks and leave the clock
+       uncertainty to the top.
+   * - ``kinneret_eft.v``, ``kinneret_eft.spef``
+     - The routed netlist and its parasitics. ASAP7 has one set of RC rules,
+       so the three corners share the SPEF.
+   * - ``kinneret_eft_func.sdc``, ``_shift.sdc``, ``_mbist.sdc``
+     - The constraints of each sign-off mode as the timer writes them back,
+       with every number resolved. They read in a plain timer with the
+       Liberty, the netlist and the SPEF, and give the same worst slack as
+       the committed constraints.
+
+The check compares the abstract's 326 signal pins with the routed DEF (name,
+layer, shape and edge), its supply pins with the M9 straps, and its M7
+obstruction with the bands: the obstruction covers exactly the die less the
+bands (32,912.2 of 49,643.7 um2) and none of it lies inside a band. Each
+model's port checks and clock-to-output delays are compared with flat timing
+of the handed-off netlist and SPEF at that corner. The largest difference was
+1.06 ps against a tolerance of 2 ps. Arcs that the flat timing cannot give
+(transition tables, ports under a ``set_max_delay`` bound and the setup of
+the chain-head latches, which borrow time) are listed and not compared.
