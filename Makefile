@@ -74,11 +74,12 @@ signoff: final power-sources chain-order
 	$(MAKE) own-checks
 	$(MAKE) -k $(REPORT_CHECKS) $(addsuffix -selftest,$(REPORT_CHECKS))
 
-# A release is the full sign-off with the release bars, under which an open item fails, and its
-# figures recorded in runs/signoff.csv.
+# A release is the full sign-off with the release bars, under which an open item fails and the
+# figures must lie within 2% of runs/signoff.csv. A run that writes the record is one of its own
+# (make signoff SIGNOFF_FLAGS=--record).
 .PHONY: release
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS="--release --record"
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 # SCAN DATA PIN PROOF
 # The shift constraints disable the scan flops' D checks. The proof reads every flavour and corner of

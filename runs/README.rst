@@ -119,6 +119,60 @@ runs that decided something are beside this file.
      - none at the route gate
      - 0
      - 32,588
+   * - 12 surviving mutants answered
+     - ``c3894d3``
+     - bench, coverage and mutants, default draw and seed 23
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - none
+   * - 13 worst paths of run 11
+     - ``69a5b6a`` (layout)
+     - sign-off reports read
+     - +35.4
+     - 0
+     - +3.4 ps, ``scan_in[3]`` at FF
+     - none
+     - none
+     - none
+   * - 14 DRC over the die
+     - ``69a5b6a`` (layout)
+     - DRC, 14 draws of 107 windows
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 0
+     - none
+   * - 15 capture timing
+     - ``69a5b6a`` (layout)
+     - capture at SS and FF
+     - +193.1 (capture, SS)
+     - 0
+     - -3.64 ps at FF, 9 endpoints masked
+     - none
+     - none
+     - none
+   * - 16 ECO stage
+     - ``fbe7cf2``
+     - ECO after routing, no change
+     - +27.2 (flow SPEF)
+     - 0
+     - +3.8 ps (flow SPEF)
+     - none
+     - 0
+     - 32,588
+   * - 17 second draw, seed 23
+     - ``30ce8e4`` (layout of ``69a5b6a``)
+     - full sign-off, SIGNOFF PASS
+     - +35.4
+     - 0
+     - +3.4 ps, every mode
+     - none at the route gate
+     - 0
+     - 32,588
 
 Area is placed cell area plus macro area. Run 04 came before the lane's second
 hand-off register (179 more flops a lane), which run 05 adds; its ten failing
