@@ -597,6 +597,13 @@ constraints, and only the chains between cells, through a lock-up latch at
 each group change, are timed there. Functional paths between groups are timed
 in the functional modes, where every group runs on core_clk without stagger.
 
+Capture runs with ``test_mode`` high and ``scan_en`` low, one tck pulse per
+pattern. Every root then passes tck without stagger, so the paths between the
+core roots, the hclk root, the macros and the TAP become paths of one clock.
+Capture is not a sign-off mode. It is timed on the routed block by our own
+script (``make capture-timing``), and a capture bit whose endpoint misses
+there is masked by the test program (``handoff/capture_mask.tsv``, run 15).
+
 The chains are stitched by location after global placement, 16 of about 1,542
 cells. The chain-order description (``handoff/chain_order.tsv``, written from
 the final layout) maps every position of every chain to its register, with
