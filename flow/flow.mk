@@ -113,7 +113,7 @@ CHAIN_ORDER = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/chain_order.tcl \
 # The description is written from the final database.
 .PHONY: chain-order
 chain-order: final
-	$(CHAIN_ORDER) RUN_LOG_NAME_STEM=chain_order CHAIN_DESIGN=$(FINAL_DEF) \
+	$(CHAIN_ORDER) RUN_LOG_NAME_STEM=chain_order CHAIN_DESIGN=$(abspath $(FLOW_BUILD))/final.def \
 	  CHAIN_ORDER=$(abspath $(FLOW_BUILD))/chain_order.tsv
 
 # The bad case moves one scan input onto another chain. The check must fail on it.
