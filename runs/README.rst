@@ -173,6 +173,24 @@ runs that decided something are beside this file.
      - none at the route gate
      - 0
      - 32,588
+   * - 18 release 1.0
+     - ``36a245d`` (layout of ``69a5b6a``)
+     - clean build and full sign-off under the release bars, SIGNOFF PASS
+     - +35.4
+     - 0
+     - +3.4 ps, every mode
+     - none at the route gate
+     - 0
+     - 32,588
+   * - 19 figures recorded
+     - ``36a245d`` (layout of ``69a5b6a``)
+     - full sign-off with --record, SIGNOFF PASS
+     - +35.4
+     - 0
+     - +3.4 ps, every mode
+     - none at the route gate
+     - 0
+     - 32,588
 
 Area is placed cell area plus macro area. Run 04 came before the lane's second
 hand-off register (179 more flops a lane), which run 05 adds; its ten failing
