@@ -185,3 +185,66 @@ Second review
      - The hclk side sends every configuration register again when the
        crossing leaves reset; ``evt_ready`` stays low until the copy arrives.
      - ``test=resets``, ``test=ahb``
+
+Clock gating (release 1.1)
+--------------------------
+
+These cases come from the plan to gate the enabled registers (the
+specification's Clock gating section), before its first run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A gate's clock arrives ahead of its registers' by the gate's delay, so
+       the enable path into the gate has less than a period at SS.
+     - serious
+     - Enables that synthesis finds late keep their mux; the layout repairs
+       the rest against the gating check.
+     - signoff timing (gating checks) in func and mbist at SS; enable paths
+       in the worst-path listing
+   * - G2
+     - Gated and ungated sinks of one root drift apart by the gate's delay and
+       the subtree behind it, breaking the 60 ps skew limit.
+     - serious
+     - The tree builder balances each root with the gates as tree nodes; the
+       skew check reads every register, gated or not.
+     - ``make check-clocks`` (skew and stagger), signoff clocks
+   * - G3
+     - Hold at gated registers at FF, where a gated subtree lands late and the
+       data from an ungated neighbour comes early.
+     - serious
+     - Hold repair in the flow and the ECO stage.
+     - signoff timing hold at FF in func, shift and mbist; capture timing
+   * - G4
+     - Shift toggles every register through its gate, and the gates add
+       their own clock load, so shift IR drop could exceed release 1.0's.
+     - moderate
+     - None needed if the drop stays under 3%.
+     - shift IR run (``make shift-ir``) and the IR results
+   * - G5
+     - A gate whose test enable is tied low stops the chains in shift.
+     - serious
+     - The layout connects every inferred gate's test enable to ``scan_en``.
+     - chain flush on the final netlist, signoff timing in shift
+   * - G6
+     - A gated netlist differs from the RTL where an enable was grouped
+       wrongly.
+     - serious
+     - None needed.
+     - equivalence of the synthesized netlist with synthesis's hints
+       (``make equiv``) and of the routed netlist (``make equiv-routed``, in CI)
+   * - G7
+     - A gate drives registers of two shift groups, so one group's stagger
+       reaches the other's registers.
+     - serious
+     - Synthesis groups registers by clock net, and every group has its own
+       root.
+     - ``make check-clocks`` (every gate's registers under one
+       root)

@@ -707,3 +707,48 @@ G2 and G0 follows G1 by more than 200 ps at every corner.
    * - Event buffer
      - 256 events
      - absorbs 256 cycles of a burst at the heaviest load
+
+Clock gating
+------------
+
+Release 1.0 clocked every register at 1.2 GHz, although most of them hold
+their value almost every cycle. On the workload run the registers and their
+clock tree drew 34 of the 41.5 mW of logic. The 15,294 registers with an
+enable toggled 0.018 times a cycle on average, and 91% of them less than once
+in 20 cycles, while their clock pins and the tree leaves toggled every cycle.
+From release 1.1 these registers are gated.
+
+- Synthesis turns every register enable that at least 4 register bits share
+  into an integrated clock gate (ICGx1, up to 64 bits behind one gate, with a
+  tree behind it). A gate of 0.26 um2 replaces the feedback muxes of its bits
+  (0.12 um2 each), so below 4 bits it saves neither area nor much power.
+  Enables that synthesis finds late or untimed keep their mux.
+- The 32 gates that the RTL places on the track accumulators stay as they
+  are. The RTL itself is unchanged from release 1.0.
+- No RTL enables are added to pipeline registers that load idle data. The
+  registers without an enable drew 6.8 mW of the 24.0 mW, and their median
+  toggle rate (0.0035 a cycle) shows that many of them idle too, but gating
+  them needs new valid terms in the RTL. We add them only if the inferred
+  gates leave power above the 130 mW goal.
+
+Each inferred gate's test enable is ``scan_en``, and the layout connects it
+there after synthesis, which ties it low:
+
+- Shift runs with ``scan_en`` high, so every gate is open and every register
+  shifts. The chain flush runs the same way.
+- Capture runs with ``scan_en`` low, so the gates follow their enables and a
+  capture pulse loads what a functional clock would. The enable logic is then
+  tested too.
+- Memory BIST runs with ``test_mode`` and ``scan_en`` low, so gates follow
+  their enables while the functional logic is held in reset.
+- The RTL's own 32 gates keep ``test_mode`` as their test enable, as in
+  release 1.0, so in capture their registers load on every pulse.
+
+Synthesis groups only registers that share both the enable and the clock
+net, so every gate drives the registers of one shift group and takes its
+clock from that group's root. The tree builder places each gate by its
+registers and builds a subtree behind it. The skew limit of 60 ps holds at
+the registers, gated and ungated alike, so a gated sink is balanced against
+the free ones through the gate's own delay. Gates are clocked ahead of their
+registers by that delay, which the gating setup check at the enable pin
+pays for.
