@@ -19,10 +19,11 @@ read_liberty $lib_dir/fakeregfile_128x64.lib
 set_thread_count $threads
 
 # CELLS
-# The platform bars the thin x1p and xp cells, and the scan flops and clock gates are left to
-# the layout. DFFHQx4 has no scan twin, so every flop must map to DFFHQN. Sequential cells stay
-# RVT so that the scan swap and the clock tree see one flavour.
+# The platform bars the thin x1p and xp cells, and the scan flops are left to the layout.
+# DFFHQx4 has no scan twin, so every flop must map to DFFHQN. Sequential cells stay RVT so that
+# the scan swap and the clock tree see one flavour. ICGx1 alone is freed, as the inferred gate.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+unset_dont_use ICGx1_ASAP7_75t_R
 set_dont_use {*DFF*_ASAP7_75t_L *DFF*_ASAP7_75t_SL *DHL*_ASAP7_75t_L *DHL*_ASAP7_75t_SL *DLL*_ASAP7_75t_L *DLL*_ASAP7_75t_SL}
 
 # REGISTERS
@@ -43,11 +44,14 @@ read_sdc -read_dir /opt/signoff constraints/mbist.sdc
 # Kit cells that the wrappers place by hand (clock gates, stagger delays) stay as written.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ *_ASAP7_75t_*"]
 
-# The group roots keep their net names, by which the shift constraints find the mux outputs.
-set_dont_touch [get_nets {clk_g0 clk_g1 clk_g2}]
+# CLOCK GATING
+# Enables shared by 4 bits or more get a gate, with at most 64 bits behind it. The gate's test
+# input comes out tied low, and the layout joins it to scan_en.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4 -max_bits 64
 
 # SYNTHESIS
 synthesize -stages $out/stages
+write_hints $out/hints
 
 # NETLIST AND REFERENCE
 write_netlist $out/kinneret_eft.v

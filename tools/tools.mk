@@ -29,7 +29,7 @@ define check_equivalence
 rm -rf $(1)/equiv
 mkdir -p $(1)/equiv/in
 cp $(1)/kinneret_eft.v $(1)/reference.v $(1)/reference.v.boxes $(1)/equiv/in/
-cp -r $(1)/stages $(1)/equiv/in/stages
+cp -r $(1)/hints $(1)/equiv/in/stages
 sed "s#@LIBERTY@#$(equivalence_list)#" tools/equiv.yaml > $(1)/equiv/job.yaml
 cd $$(realpath $(1)/equiv) && eqcheck --version > version.txt && eqcheck --config job.yaml > run.log 2>&1; \
   status=$$?; tail -n 3 run.log; exit $$status
@@ -46,7 +46,7 @@ gatesyn ref --top kinneret_eft --ignore-assertions --remove-port scan_out \
   $(foreach lib,$(equivalence_libraries),--lib $(lib)) -o $(1)/in/reference.v --findings $(1)/reference.findings \
   rtl/eft_pkg.sv $(filter-out rtl/eft_pkg.sv,$(sort $(wildcard rtl/*.sv))) > $(1)/reference.log 2>&1
 python3 scripts/remove_output.py scan_out $(2) $(1)/in/kinneret_eft.v
-cp -r $(3)/stages $(1)/in/stages
+cp -r $(3)/hints $(1)/in/stages
 sed "s#@LIBERTY@#$(equivalence_list)#" tools/equiv.yaml > $(1)/job.yaml
 cd $$(realpath $(1)) && eqcheck --version > version.txt && eqcheck --config job.yaml > run.log 2>&1; \
   status=$$?; tail -n 3 run.log; exit $$status
