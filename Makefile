@@ -30,7 +30,7 @@ $(SYNTH_DIR)/inputs.sha256: FORCE
 	@echo $(SYNTH_HASH) | cmp -s - $@ || echo $(SYNTH_HASH) > $@
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
-	rm -rf $(SYNTH_DIR)/stages
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
 	$(call synthesize,$(SYNTH_DIR))
 
 # EQUIVALENCE

@@ -6,13 +6,13 @@ set_case_analysis 1 [get_ports scan_en]
 # CLOCKS
 create_clock -name tck -period 5000 [get_ports tck]
 
-# Each shift group is named at the output of its root mux, which the net of the same root
-# identifies in the flat netlist. The hclk root takes G0's branch, so its flops are in shift_clk0.
-create_generated_clock -name shift_clk0 -source [get_ports tck] -divide_by 1 [get_pins -of_objects [get_nets clk_g0] -filter "direction == output"]
+# Each shift group is named at the output of its root mux. The hclk root takes G0's branch, so
+# its flops are in shift_clk0.
+create_generated_clock -name shift_clk0 -source [get_ports tck] -divide_by 1 [get_pins u_root_g0.u_mux/Y]
 # G1 follows G2 by one stagger delay.
-create_generated_clock -name shift_clk1 -source [get_ports tck] -divide_by 1 [get_pins -of_objects [get_nets clk_g1] -filter "direction == output"]
+create_generated_clock -name shift_clk1 -source [get_ports tck] -divide_by 1 [get_pins u_root_g1.u_mux/Y]
 # G2 fires first, straight from tck.
-create_generated_clock -name shift_clk2 -source [get_ports tck] -divide_by 1 [get_pins -of_objects [get_nets clk_g2] -filter "direction == output"]
+create_generated_clock -name shift_clk2 -source [get_ports tck] -divide_by 1 [get_pins u_root_g2.u_mux/Y]
 
 set_clock_uncertainty -setup 100 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

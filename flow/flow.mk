@@ -200,7 +200,14 @@ check-clocks-selftest: final
 	fi
 	@grep -q '^FAIL skew_func_core_clk_slow' $(FLOW_BUILD)/clock_selftest_limit.log || \
 	  { echo "check-clocks-selftest: skew over 1 ps not reported"; exit 1; }
-	@grep -h '^FAIL stagger\|^FAIL skew_func_core\|passed,' $(FLOW_BUILD)/clock_selftest.log $(FLOW_BUILD)/clock_selftest_limit.log
+	@if $(CHECK_CLOCKS) RUN_LOG_NAME_STEM=check_clocks_gate CLOCK_CHECK_DB=$(FINAL_DB) \
+	    CLOCK_CHECK_MOVE_GATE="g_lane[0].u_lane.g_track[0].u_gate.u_icg tck" > $(FLOW_BUILD)/clock_selftest_gate.log 2>&1; then \
+	  echo "check-clocks-selftest: the check passed a gate clocked from outside the roots"; exit 1; \
+	fi
+	@grep -q '^FAIL clock_gates_one_root' $(FLOW_BUILD)/clock_selftest_gate.log || \
+	  { echo "check-clocks-selftest: a gate outside the roots not reported"; exit 1; }
+	@grep -h '^FAIL stagger\|^FAIL skew_func_core\|^FAIL clock_gates\|passed,' $(FLOW_BUILD)/clock_selftest.log \
+	  $(FLOW_BUILD)/clock_selftest_limit.log $(FLOW_BUILD)/clock_selftest_gate.log
 	@echo "check-clocks-selftest: the bad cases fail as they must"
 
 # LAYOUT FIGURES

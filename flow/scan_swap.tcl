@@ -47,3 +47,36 @@ foreach inst [$block getInsts] {
 }
 close $map
 puts "Scan swap: $swapped flops swapped, $kept TAP flops kept"
+
+# CLOCK GATE TEST ENABLE
+# Synthesis ties the test input of the gates it infers low, which would stop their registers in
+# shift. Each goes to scan_en, so the gates open while the chains shift and follow their enables
+# in capture. The RTL's own gates keep test_mode.
+set joined 0
+set ties {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_input [$inst findITerm SE]
+  set net [$test_input getNet]
+  if {$net eq "NULL"} {
+    error "clock gate [$inst getName] has an open SE"
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  $test_input disconnect
+  $test_input connect $scan_enable
+  lappend ties $net
+  incr joined
+}
+foreach net [lsort -unique $ties] {
+  if {[llength [$net getITerms]] == 1} {
+    set tie [[$net getFirstOutput] getInst]
+    odb::dbNet_destroy $net
+    odb::dbInst_destroy $tie
+  }
+}
+puts "Scan swap: $joined clock gate test inputs joined to scan_en"

@@ -40,6 +40,7 @@ set block [ord::get_db_block]
 proc root_sinks {net} {
   set registers {}
   set macros {}
+  set gates {}
   set nets [list $net]
   while {[llength $nets]} {
     set next {}
@@ -55,6 +56,7 @@ proc root_sinks {net} {
           lappend macros $iterm
         } elseif {[string match ICG* [$master getName]]} {
           if {$pin eq "CLK"} {
+            lappend gates [$inst getName]
             lappend next [[$inst findITerm GCLK] getNet]
           }
         } elseif {[$master isSequential]} {
@@ -68,7 +70,7 @@ proc root_sinks {net} {
     }
     set nets $next
   }
-  return [list $registers $macros]
+  return [list $registers $macros $gates]
 }
 
 # Timing names carry no escapes of the flattened hierarchy.
@@ -76,18 +78,49 @@ proc pin_name {iterm} {
   return [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
+# The self-test moves one gate's clock input onto another net, which the gate check must catch.
+if {[info exists ::env(CLOCK_CHECK_MOVE_GATE)]} {
+  lassign $::env(CLOCK_CHECK_MOVE_GATE) gate_name target_net
+  set clock_input [[$block findInst $gate_name] findITerm CLK]
+  $clock_input disconnect
+  $clock_input connect [$block findNet $target_net]
+}
+
 set roots {}
+set gate_roots {}
 foreach {group mux} {g0 u_root_g0.u_mux g1 u_root_g1.u_mux g2 u_root_g2.u_mux h u_root_h.u_mux} {
   set inst [$block findInst $mux]
   if {$inst eq "NULL"} {
     error "no root mux $mux"
   }
-  lassign [root_sinks [[$inst findITerm Y] getNet]] registers macros
+  lassign [root_sinks [[$inst findITerm Y] getNet]] registers macros gates
   dict set roots $group registers [lmap iterm $registers {pin_name $iterm}]
   dict set roots $group macros $macros
-  puts [format "Root %-2s %s: %d registers, %d macro clock pins" $group \
-    [[[$inst findITerm Y] getNet] getName] [llength $registers] [llength $macros]]
+  foreach gate $gates {
+    dict lappend gate_roots $gate $group
+  }
+  puts [format "Root %-2s %s: %d registers, %d clock gates, %d macro clock pins" $group \
+    [[[$inst findITerm Y] getNet] getName] [llength $registers] [llength $gates] [llength $macros]]
 }
+
+# CLOCK GATES
+# Every gate hangs below exactly one root, and every register behind it was reached from there,
+# so a gate drives one shift group. A gate that lies on no root's tree, or on two, fails.
+set gate_count 0
+set misplaced {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr gate_count
+  set name [$inst getName]
+  set groups [expr {[dict exists $gate_roots $name] ? [dict get $gate_roots $name] : {}}]
+  if {[llength $groups] != 1} {
+    lappend misplaced "$name ([llength $groups] roots)"
+  }
+}
+result [expr {![llength $misplaced]}] clock_gates_one_root \
+  "$gate_count gates, [expr {$gate_count - [llength $misplaced]}] below exactly one root[expr {[llength $misplaced] ? ": [lrange $misplaced 0 9]" : ""}]"
 
 # ARRIVALS
 # Late arrival of the clock's rising edge at each pin, in ps, for one corner.
