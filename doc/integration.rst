@@ -1100,3 +1100,15 @@ of the handed-off netlist and SPEF at that corner. The largest difference was
 1.06 ps against a tolerance of 2 ps. Arcs that the flat timing cannot give
 (transition tables, ports under a ``set_max_delay`` bound and the setup of
 the chain-head latches, which borrow time) are listed and not compared.
+
+Later releases keep the outline of release 1.0, so that the abstract the top
+already holds stays valid. ``make handoff-check`` therefore also compares the
+new abstract with a table of release 1.0's, ``handoff/abstract_release_1.0.tsv``.
+The table holds the outline and origin, every pin with its direction, use,
+layer and rectangles, and the obstructions of each layer, the M7 bands
+included. It was written by ``scripts/abstract_table.py`` from the release
+1.0 abstract (``make abstract-table ABSTRACT_LEF=PATH``), which is not kept in
+the repository. Every difference is printed, and the check fails unless the
+pin, obstruction layer or outline is listed with a reason in
+``handoff/abstract_changes.tsv``. A listed item that no longer differs fails
+too.

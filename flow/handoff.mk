@@ -143,6 +143,12 @@ HANDOFF_CHECK_ARGUMENTS = --def $(HANDOFF_DEF) --lef $(HANDOFF_OUT)/kinneret_eft
 	$(foreach mode,$(HANDOFF_MODES),--sdc $(mode) $(HANDOFF_OUT)/kinneret_eft_$(mode).sdc $(HANDOFF_WORK)/read_$(mode).log \
 	  $(HANDOFF_WORK)/read_$(mode).tsv $(HANDOFF_WORK)/committed_$(mode).tsv)
 
+# The abstract against release 1.0's, whose table is committed. A difference passes only where
+# handoff/abstract_changes.tsv gives its reason.
+ABSTRACT_TABLE   ?= handoff/abstract_release_1.0.tsv
+ABSTRACT_CHANGES ?= handoff/abstract_changes.tsv
+HANDOFF_CHECK_ARGUMENTS += --released $(HANDOFF_OUT)/kinneret_eft.lef $(ABSTRACT_TABLE) $(ABSTRACT_CHANGES)
+
 $(HANDOFF_WORK)/flat_%.tsv: $(HANDOFF_OUT)/kinneret_eft.v $(HANDOFF_OUT)/kinneret_eft.spef $(HANDOFF_WORK)/func_model.sdc scripts/check_handoff.tcl
 	@$(HANDOFF_CHECK) RUN_LOG_NAME_STEM=check_handoff_flat_$* HANDOFF_CHECK_STEP=flat HANDOFF_CORNER=$* \
 	  HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/func_model.sdc HANDOFF_CHECK_OUT=$@ \
@@ -183,4 +189,40 @@ handoff-check-selftest: handoff
 	  echo "handoff-check-selftest: the check passed the FF model as the SS one"; exit 1; fi
 	@grep '^FAIL model_ss_checks' $(HANDOFF_WORK)/selftest_corner.log && grep '^FAIL model_ss_delays' $(HANDOFF_WORK)/selftest_corner.log || \
 	  { echo "handoff-check-selftest: the wrong corner not reported"; cat $(HANDOFF_WORK)/selftest_corner.log; exit 1; }
+	@$(MAKE) --no-print-directory abstract-selftest
 	@echo "handoff-check-selftest: the bad cases fail as they must"
+
+# RELEASED ABSTRACT TABLE
+# Written from release 1.0's abstract, which is kept outside the repository, so this target is not
+# part of the build: make abstract-table ABSTRACT_LEF=PATH.
+ABSTRACT_SOURCE ?= release 1.0 abstract
+
+.PHONY: abstract-table abstract-selftest
+abstract-table:
+	@test -n "$(ABSTRACT_LEF)" || { echo "abstract-table: name the abstract with ABSTRACT_LEF=PATH"; exit 1; }
+	python3 scripts/abstract_table.py --source "$(ABSTRACT_SOURCE)" $(ABSTRACT_LEF) $(ABSTRACT_TABLE)
+
+# One bad case moves a pin, which must fail and be named. The same pin listed with a reason must
+# pass, and the listing must fail on the abstract in which the pin has not moved.
+ABSTRACT_CHECK_LEF ?= $(HANDOFF_OUT)/kinneret_eft.lef
+ABSTRACT_WORK      ?= $(HANDOFF_WORK)/abstract
+ABSTRACT_COMPARE    = python3 scripts/check_handoff.py --released
+
+abstract-selftest: $(ABSTRACT_CHECK_LEF)
+	@mkdir -p $(ABSTRACT_WORK)
+	python3 tests/cases/handoff_pin_moved.py $(ABSTRACT_CHECK_LEF) $(ABSTRACT_WORK)/pin_moved.lef
+	@if $(ABSTRACT_COMPARE) $(ABSTRACT_WORK)/pin_moved.lef $(ABSTRACT_TABLE) $(ABSTRACT_CHANGES) \
+	    > $(ABSTRACT_WORK)/pin_moved.log 2>&1; then \
+	  echo "abstract-selftest: the check passed a moved pin"; exit 1; fi
+	@grep '^DIFF pin evt_data\[0\] now' $(ABSTRACT_WORK)/pin_moved.log && grep '^FAIL lef_abstract_release' $(ABSTRACT_WORK)/pin_moved.log || \
+	  { echo "abstract-selftest: the moved pin not reported"; cat $(ABSTRACT_WORK)/pin_moved.log; exit 1; }
+	@{ cat $(ABSTRACT_CHANGES); printf 'pin\tevt_data[0]\tmoved by the selftest\n'; } > $(ABSTRACT_WORK)/pin_listed.tsv
+	@$(ABSTRACT_COMPARE) $(ABSTRACT_WORK)/pin_moved.lef $(ABSTRACT_TABLE) $(ABSTRACT_WORK)/pin_listed.tsv \
+	  > $(ABSTRACT_WORK)/pin_listed.log 2>&1 || \
+	  { echo "abstract-selftest: the listed pin is not allowed"; cat $(ABSTRACT_WORK)/pin_listed.log; exit 1; }
+	@if $(ABSTRACT_COMPARE) $(ABSTRACT_CHECK_LEF) $(ABSTRACT_TABLE) $(ABSTRACT_WORK)/pin_listed.tsv \
+	    > $(ABSTRACT_WORK)/pin_stale.log 2>&1; then \
+	  echo "abstract-selftest: the check passed a listed pin that has not moved"; exit 1; fi
+	@grep '^FAIL lef_abstract_release.* 1 listed without a difference' $(ABSTRACT_WORK)/pin_stale.log || \
+	  { echo "abstract-selftest: the stale listing not reported"; cat $(ABSTRACT_WORK)/pin_stale.log; exit 1; }
+	@echo "abstract-selftest: the bad cases fail as they must"

@@ -3,6 +3,8 @@ import argparse
 import re
 import sys
 
+import abstract_table
+
 BAND_TRACKS = 64
 BAND_PITCH_TRACKS = 192
 SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
@@ -435,15 +437,45 @@ def check_sdc(mode, sdc_path, log_path, result_path, committed_path):
                                             for key, (handed, original) in slack.items()) + " at SS")
 
 
+# RELEASED ABSTRACT
+# Every row of the released abstract's table must stand unchanged in the new abstract's, unless its
+# item (a pin, an obstruction layer, the outline or origin) is listed with a reason. A listed item
+# that no longer differs must be taken off the list.
+def check_released(lef_path, table_path, changes_path):
+    name = f"lef_{table_path.rsplit('/', 1)[-1].removesuffix('.tsv')}"
+    try:
+        released = abstract_table.read_table(table_path)
+        current = abstract_table.rows(abstract_table.read_abstract(lef_path))
+        allowed = abstract_table.read_changes(changes_path)
+    except (OSError, ValueError, IndexError) as error:
+        result(False, name, f"unreadable: {error}")
+        return
+    found, items = abstract_table.differences(released, current)
+    for (kind, item), (removed, added) in found.items():
+        mark = "ALLOWED" if (kind, item) in allowed else "DIFF"
+        for side, rows in (("released", removed), ("now", added)):
+            for row in rows:
+                print(f"{mark} {kind} {item} {side}: {row}")
+    refused = [f"{kind} {item}" for kind, item in found if (kind, item) not in allowed]
+    stale = [f"{kind} {item}" for kind, item in allowed if (kind, item) not in found]
+    result(not refused and not stale, name,
+           f"{items} items compared with {table_path}, {len(found)} differ, {len(found) - len(refused)} of them "
+           f"listed in {changes_path}, {len(refused)} not listed {refused[:3]}, {len(stale)} listed without a "
+           f"difference {stale[:3]}")
+
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_path")
 parser.add_argument("--lef")
 parser.add_argument("--model", nargs=3, action="append", default=[], metavar=("CORNER", "LIB", "FLAT"))
+parser.add_argument("--released", nargs=3, metavar=("LEF", "TABLE", "CHANGES"))
 parser.add_argument("--sdc", nargs=5, action="append", default=[], metavar=("MODE", "SDC", "LOG", "RESULT", "COMMITTED"))
 arguments = parser.parse_args()
 
 if arguments.lef or arguments.def_path:
     check_lef(arguments.def_path, arguments.lef)
+if arguments.released:
+    check_released(*arguments.released)
 for corner, lib_path, flat_path in arguments.model:
     check_model(corner, lib_path, flat_path)
 for mode, sdc_path, log_path, result_path, committed_path in arguments.sdc:
