@@ -140,4 +140,16 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 # REPAIR
 repair_timing_helper
 detailed_placement
+
+# SLEW ON HELD NETS
+# Timing repair takes buffers out of nets that case analysis holds, and sign-off still reads slew
+# on them: the scan_en tree was left at 405 ps against 320 at SS. The design rules are repaired
+# again with the test pins free, and the constraints read once more for the stages that follow.
+unset_case_analysis [get_ports {test_mode scan_en}]
+estimate_parasitics -placement
+report_check_types -max_slew -violators
+repair_design
+detailed_placement
+source $::env(CTS_SDC_FILE)
+set_propagated_clock [all_clocks]
 check_placement -verbose

@@ -12,8 +12,9 @@ ECO_SDC_DIR        = $(abspath $(dir $(FLOW_SDC)))
 ECO_THREADS       ?= 4
 
 # Margins in ns. An endpoint under a margin counts as failing. The guard keeps hold cells off
-# endpoints whose setup at the slow corner has less than that to spare.
-ECO_HOLD_MARGIN   ?= 0
+# endpoints whose setup at the slow corner has less than that to spare. The hold margin covers
+# the layout tool's timing reading a port path 1.3 ps better than sign-off did (run 20).
+ECO_HOLD_MARGIN   ?= 0.003
 ECO_SETUP_MARGIN  ?= 0
 ECO_SETUP_GUARD   ?= 0.05
 ECO_HOLD_CELL     ?= HB1xp67_ASAP7_75t_R

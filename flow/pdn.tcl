@@ -72,8 +72,11 @@ if {[llength $other_masters]} {
   define_pdn_grid -name macros -voltage_domains CORE -macro -cells $other_masters -halo {1.0 1.0 1.0 1.0}
   add_pdn_connect -grid macros -layers {M4 M5}
 }
+# Register files are stacked with abutting outlines. Their grids take no halo above and below,
+# because each grid's halo cuts the neighbour's straps and left the M4 rails within 1 um of a
+# shared edge without a via.
 if {[llength $regfile_masters]} {
-  define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells $regfile_masters -halo {1.0 1.0 1.0 1.0}
+  define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells $regfile_masters -halo {1.0 0.0 1.0 0.0}
   add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.24 -pitch 0.72 -offset 0.3
   add_pdn_stripe -grid regfiles -layer M6 -width 0.416 -spacing 0.124 -pitch 1.08 -offset 0.5
   add_pdn_connect -grid regfiles -layers {M4 M5}
