@@ -64,8 +64,10 @@ First review
      - Status is done plus a fail bit per macro, done cleared at start; BIST
        select opens the gates on macro branches; the start is a synchronized
        level request with a rising-edge rule; ``trst_n`` resets the TAP.
-     - ``test=mbist``, ``test=mbist_fault`` (two runs); ``make mbist-netlist``
-       on the final netlist; ``make reset-four-state``
+     - ``test=mbist``, ``test=mbist_fault`` (stuck-at-0 cells in a bank and in
+       a record macro, and a stuck-at-1 cell in a record macro in the sign-off
+       configuration's extra bench); ``make mbist-netlist`` on the final
+       netlist; ``make reset-four-state``
    * - R7
      - In shift the hclk root belongs to no group.
      - serious

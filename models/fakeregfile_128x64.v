@@ -15,21 +15,29 @@ module fakeregfile_128x64 (
 
   reg [63:0] mem [0:127];
   reg        fault;
+  reg        stuck_value;
 
   // FAULT SELECTION
   // +mbist_fault=NAME picks the instance whose path ends in NAME, compared on letters and
   // digits only, so RTL and flattened netlist names select the same macro.
+  // The cell reads 0, or 1 with +mbist_stuck=1.
   reg [8*512-1:0] name_text;
   reg [8*512-1:0] path_text;
   reg [8*512-1:0] name_key;
   reg [8*512-1:0] path_key;
   integer         name_length;
   integer         path_length;
+  integer         stuck_arg;
   integer         i;
   reg [7:0]       c;
 
   initial begin
     fault = 1'b0;
+    stuck_arg = 0;
+    if ($value$plusargs("mbist_stuck=%d", stuck_arg) && stuck_arg != 0 && stuck_arg != 1) begin
+      $fatal(1, "fakeregfile_128x64: +mbist_stuck=%0d, expected 0 or 1", stuck_arg);
+    end
+    stuck_value = stuck_arg[0];
     name_text = 0;
     if ($value$plusargs("mbist_fault=%s", name_text)) begin
       $sformat(path_text, "%m");
@@ -57,7 +65,7 @@ module fakeregfile_128x64 (
           if (name_key[8*i +: 8] != path_key[8*i +: 8]) fault = 1'b0;
         end
       end
-      if (fault) $display("fakeregfile_128x64: stuck-at-0 on bit 0 at address %0d in %m", FAULT_ADDR);
+      if (fault) $display("fakeregfile_128x64: stuck-at-%0d on bit 0 at address %0d in %m", stuck_value, FAULT_ADDR);
     end
   end
 
@@ -66,7 +74,7 @@ module fakeregfile_128x64 (
   always @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= mem[raddr_in];
-      if (fault && raddr_in == FAULT_ADDR) rdata_out[0] <= 1'b0;
+      if (fault && raddr_in == FAULT_ADDR) rdata_out[0] <= stuck_value;
     end
   end
 
