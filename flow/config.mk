@@ -26,10 +26,10 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
-# Height over width, so the outline is 3:2 wide. Utilization counts cells and macros.
-export CORE_UTILIZATION  = 62
-export CORE_ASPECT_RATIO = 0.6667
-export CORE_MARGIN       = 2
+# The outline is release 1.0's, which the top already holds. That release sized it at 62%
+# utilization of a 3:2 core with a 2 um margin, and the smaller gated netlist would shrink it.
+export DIE_AREA  = 0 0 271.879 182.595
+export CORE_AREA = 2.052 2.160 269.838 180.360
 export POST_FLOORPLAN_TCL     = $(FLOW_SCRIPTS)/floorplan.tcl
 export LAYER_PARASITICS_FILE  = $(FLOW_SCRIPTS)/parasitics.tcl
 
