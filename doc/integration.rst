@@ -962,9 +962,11 @@ In capture every scan flop takes its D input on one ``tck`` pulse. With
 ``test_mode`` high and ``scan_en`` low, the stagger muxes pass ``tck`` ahead
 of the delay lines, so G0, G1, G2 and the ``hclk`` root all see the pulse at
 once. Their registers' clock arrivals then lie within 45 ps of each other at
-SS and 32 ps at FF (run 15). Capture is not a sign-off mode. It is timed by
-``make capture-timing`` on the routed block at SS and FF with
-``constraints/capture.sdc``.
+SS and 32 ps at FF (run 15). Capture is not a sign-off mode. The ECO stage
+after routing times it at SS and FF with ``constraints/capture.sdc``, beside
+the sign-off modes, and repairs its hold misses with the same margins and
+delay cells (run 22). ``make capture-timing`` then checks it on the final
+layout at both corners.
 
 A pattern runs as follows:
 
@@ -994,11 +996,12 @@ reset the TAP before any JTAG access, and bring the core back through
 Capture mask
 ^^^^^^^^^^^^
 
-``handoff/capture_mask.tsv`` lists every endpoint that misses its setup or
-hold check in capture at FF. ``make capture-mask`` writes it from the FF
-session of the capture timing run, and ``make capture-timing`` fails on a miss
-that the file does not list and on an entry written at FF that no longer
-misses.
+``handoff/capture_mask.tsv`` lists every endpoint that still misses its setup
+or hold check in capture at FF after the ECO stage. ``make capture-mask``
+writes it from the FF session of the capture timing run, and ``make
+capture-timing`` fails on a miss that the file does not list and on an entry
+written at FF that no longer misses. The file is empty when the ECO stage has
+repaired every miss, and it then holds only its header.
 
 .. list-table::
    :header-rows: 1
@@ -1023,14 +1026,21 @@ the test program masks it at unload. A chain of L cells shows position p at
 ``scan_out`` after L - 1 - p shift edges, with the inversion given as
 ``unload`` in the chain-order description. A row with ``none`` needs no mask.
 
-In run 15 the file holds nine hold misses of at most 3.64 ps. Seven are AHB
-configuration registers on chain 2 (positions 1081, 1082, 1184, 1189, 1191,
-1192 and 1209), fed from ``hwdata[12]`` to ``hwdata[14]``. Two are TAP flops
-(``u_tap.fail_sample[8]`` and ``[9]``), which are not scanned. The seven
-registers take ``hwdata`` bits that the tester holds still through the capture
-pulse, so the miss is against the ``-min 0`` of the port budget. We mask them
-rather than change the signed-off layout for a mode that is not signed off
-(run 15 gives the reasons).
+Release 1.0 masked nine hold misses of at most 3.64 ps at FF (run 15): seven
+AHB configuration registers fed from ``hwdata[12]`` to ``hwdata[14]``, and
+two TAP flops (``u_tap.fail_sample[8]`` and ``[9]``), which are not scanned.
+From release 1.1 the ECO stage repairs them. On release 1.0's layout, at the
+stage's hold margin of 3 ps, one delay cell in front of each of 33 endpoints
+(the nine misses and 24 more under the margin) left the worst capture hold at
++3.08 ps at FF and +9.24 ps at SS, with the sign-off modes unchanged, and the
+mask came out empty (run 22).
+
+An endpoint that the ECO stage cannot repair is named in its log on a line
+``ECO hold left capture``, with the reason. The stage leaves an endpoint when
+it is a port, when its setup at SS has less than the stage's 50 ps guard in
+any mode, or when four delay cells do not bring it to the margin. Such an
+endpoint stays in the mask and is listed here with its slack at FF and that
+reason. None was left on the layout of run 22.
 
 Estimates
 ---------

@@ -600,9 +600,13 @@ in the functional modes, where every group runs on core_clk without stagger.
 Capture runs with ``test_mode`` high and ``scan_en`` low, one tck pulse per
 pattern. Every root then passes tck without stagger, so the paths between the
 core roots, the hclk root, the macros and the TAP become paths of one clock.
-Capture is not a sign-off mode. It is timed on the routed block by our own
-script (``make capture-timing``), and a capture bit whose endpoint misses
-there is masked by the test program (``handoff/capture_mask.tsv``, run 15).
+Capture is not a sign-off mode. The ECO stage after routing times it at SS
+and FF with the sign-off modes and repairs its hold misses with the same
+margins (run 22), and our own script (``make capture-timing``) checks it on
+the final layout. An endpoint that the ECO stage cannot repair stays in the
+capture mask (``handoff/capture_mask.tsv``), and the test program masks its
+capture bit. The reason for each one left is given in the integration notes,
+section "Capture mask".
 
 The chains are stitched by location after global placement, 16 of about 1,542
 cells. The chain-order description (``handoff/chain_order.tsv``, written from

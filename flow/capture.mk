@@ -12,13 +12,14 @@ CAPTURE_MASK ?= $(abspath $(CAPTURE_DIR))/capture_mask.tsv
 CAPTURE_THREADS ?= 4
 
 CAPTURE_SESSION = $(ORFS) run NUM_CORES=$(CAPTURE_THREADS) RUN_SCRIPT=$(CURDIR)/scripts/capture_timing.tcl \
-	CAPTURE_DB=$(CAPTURE_DB) CAPTURE_SPEF=$(CAPTURE_SPEF) CAPTURE_CHAIN_ORDER=$(CAPTURE_CHAIN_ORDER) \
-	CAPTURE_MASK_LISTED=$(CAPTURE_MASK_LISTED)
+	CAPTURE_DB=$(CAPTURE_DB) CAPTURE_SPEF=$(CAPTURE_SPEF) CAPTURE_CHAIN_ORDER=$(CAPTURE_CHAIN_ORDER)
 
-# $(1) is the corner, $(2) the constraints, $(3) the mask file or nothing, $(4) the log. A
-# constraint that matches nothing fails the session, as does a log without its result line.
+# $(1) is the corner, $(2) the constraints, $(3) the mask file to write or nothing, $(4) the log and
+# $(5) a listed mask in place of CAPTURE_MASK_LISTED. A constraint that matches nothing fails the
+# session, as does a log without its result line.
 define capture_corner
-$(CAPTURE_SESSION) CORNERS=$(1) CAPTURE_SDC=$(2) CAPTURE_MASK=$(3) RUN_LOG_NAME_STEM=$(basename $(notdir $(4))) > $(4) 2>&1; \
+$(CAPTURE_SESSION) CORNERS=$(1) CAPTURE_SDC=$(2) CAPTURE_MASK=$(3) CAPTURE_MASK_LISTED=$(or $(5),$(CAPTURE_MASK_LISTED)) \
+  RUN_LOG_NAME_STEM=$(basename $(notdir $(4))) > $(4) 2>&1; \
   status=$$?; \
   grep -h '^PASS\|^FAIL\|^LISTED\|^INFO mask\|passed,' $(4); \
   if grep -E 'STA-[0-9]+\] .*(not found|matches nothing|does nothing)' $(4); then \
@@ -28,10 +29,11 @@ $(CAPTURE_SESSION) CORNERS=$(1) CAPTURE_SDC=$(2) CAPTURE_MASK=$(3) RUN_LOG_NAME_
 endef
 
 .PHONY: capture-timing capture-timing-selftest capture-mask
-# The misses of the routed block are masked in the test program (handoff/capture_mask.tsv). The
-# check passes while every miss is in that file and every entry written at FF still misses. The
-# mask that this run would write lands in the build folder, and capture-mask copies it over the
-# committed one.
+# The ECO stage repairs the capture misses of the routed block, so the committed mask
+# (handoff/capture_mask.tsv) is empty unless a miss could not be repaired, and the test program
+# masks what it lists. The check passes while every miss is in that file and every entry written
+# at FF still misses. The mask that this run would write lands in the build folder, and
+# capture-mask copies it over the committed one.
 capture-timing: final
 	@mkdir -p $(CAPTURE_DIR)
 	@status=0; \
@@ -44,8 +46,9 @@ capture-mask: final
 	test -f $(CAPTURE_MASK)
 	cp $(CAPTURE_MASK) handoff/capture_mask.tsv
 
-# The bad case leaves scan_en high, so G1 and G0 take tck through their stagger delays and the
-# paths from G1 into G0 miss hold. The check must fail at FF and name both faults.
+# The first bad case leaves scan_en high, so G1 and G0 take tck through their stagger delays and
+# the paths from G1 into G0 miss hold. The check must fail at FF and name both faults. The second
+# lists release 1.0's worst capture miss, which the ECO stage repairs, as a stale mask entry.
 capture-timing-selftest: final
 	@mkdir -p $(CAPTURE_DIR)
 	sed 's/^set_case_analysis 0 \[get_ports scan_en\]/set_case_analysis 1 [get_ports scan_en]/' \
@@ -60,4 +63,9 @@ capture-timing-selftest: final
 	@grep -m 3 '^INFO failing_hold .* (g1) into the g0 domain' $(CAPTURE_DIR)/selftest.log || \
 	  { echo "capture-timing-selftest: the hold misses from G1 into G0 not reported"; exit 1; }
 	@grep '^FAIL hold_fast ' $(CAPTURE_DIR)/selftest.log
-	@echo "capture-timing-selftest: the bad case fails as it must"
+	@if { $(call capture_corner,fast,$(CAPTURE_SDC),,$(CAPTURE_DIR)/selftest_stale.log,$(CURDIR)/tests/cases/capture_mask_stale.tsv); } \
+	    > $(CAPTURE_DIR)/selftest_stale.out; then \
+	  echo "capture-timing-selftest: the check passed a stale mask entry"; exit 1; fi
+	@grep '^FAIL capture_mask_fast ' $(CAPTURE_DIR)/selftest_stale.log || \
+	  { echo "capture-timing-selftest: the stale mask entry not reported"; exit 1; }
+	@echo "capture-timing-selftest: the bad cases fail as they must"

@@ -1,13 +1,15 @@
 # ECO STAGE
-# Every mode is timed at both corners on the routed database, and what misses is repaired at its
-# endpoints, placed, routed and extracted again. On a layout that meets every margin the outputs
-# (FINAL_DB and the rest, named in the flow's rules) are copies of the input. A later functional
-# or metal-only change gives its own database or an edit script.
+# Every sign-off mode and capture are timed at both corners on the routed database, and what
+# misses is repaired at its endpoints, placed, routed and extracted again. On a layout that meets
+# every margin the outputs (FINAL_DB and the rest, named in the flow's rules) are copies of the
+# input. A later functional or metal-only change gives its own database or an edit script.
 ECO_INPUT_DB      ?= $(FLOW_RESULTS)/6_final.odb
 ECO_INPUT          = $(basename $(abspath $(ECO_INPUT_DB)))
 ECO_INPUT_DRC     ?= $(abspath $(FLOW_BUILD))/reports/asap7/kinneret_eft/base/5_route_drc.rpt
 ECO_EDIT_TCL      ?=
-ECO_MODES          = func shift mbist
+# Capture is no sign-off mode, but its hold misses are repaired here like the others, so that the
+# test program needs no capture mask.
+ECO_MODES          = func shift mbist capture
 ECO_SDC_DIR        = $(abspath $(dir $(FLOW_SDC)))
 ECO_THREADS       ?= 4
 
@@ -25,7 +27,7 @@ ECO_HOLD_CELLS_MAX ?= 4
 # left out, because the stock flow streams it again on every call and stamps the time in it.
 ECO_INPUT_FILES = $(ECO_INPUT_DB) $(addprefix $(ECO_INPUT),.spef .def .v) $(ECO_INPUT_DRC)
 ECO_SOURCES = flow/eco.mk flow/eco_time.tcl flow/eco_repair.tcl flow/eco_route.tcl \
-	$(addprefix $(ECO_SDC_DIR)/,common.sdc func.sdc shift.sdc mbist.sdc) $(ECO_EDIT_TCL)
+	$(addprefix $(ECO_SDC_DIR)/,common.sdc $(addsuffix .sdc,$(ECO_MODES))) $(ECO_EDIT_TCL)
 ECO_SETTINGS = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	ECO_SETUP_GUARD=$(ECO_SETUP_GUARD) ECO_HOLD_CELL=$(ECO_HOLD_CELL) ECO_HOLD_CELLS_MAX=$(ECO_HOLD_CELLS_MAX)
 
@@ -152,7 +154,7 @@ eco-selftest: gds
 	  { echo "eco-selftest: no hold cell was added"; exit 1; }
 	@grep -q '^ECO router violations: 0 ' $(ECO_SELFTEST_DIR)/eco.log || \
 	  { echo "eco-selftest: the ECO route left violations or wrote no report"; exit 1; }
-	@test "$$(grep -c '^ECO slack after' $(ECO_SELFTEST_DIR)/eco.log)" = 6 || \
+	@test "$$(grep -c '^ECO slack after' $(ECO_SELFTEST_DIR)/eco.log)" = $$(( 2 * $(words $(ECO_MODES)) )) || \
 	  { echo "eco-selftest: not every mode and corner was timed after the repair"; exit 1; }
 	@! grep '^ECO slack after .* -[0-9]' $(ECO_SELFTEST_DIR)/eco.log || \
 	  { echo "eco-selftest: negative slack after the repair"; exit 1; }
