@@ -48,6 +48,7 @@ export MAX_ROUTING_LAYER     = M7
 
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export PIN_TABLE            = $(REPO_ROOT)/handoff/abstract_release_1.0.tsv
 export PLACE_DENSITY        = 0.70
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -43,7 +43,7 @@ flow-inputs:
 	@test -f $(FLOW_NETLIST) || { echo "missing netlist $(FLOW_NETLIST)"; exit 1; }
 	@test -f $(FLOW_SDC) || { echo "missing SDC $(FLOW_SDC)"; exit 1; }
 	@mkdir -p $(FLOW_BUILD)
-	@sha256sum $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SDC_ALL) $(FLOW_SOURCES) $(layout_tool_inputs) | sed 's| .*/| |' > $(FLOW_BUILD)/inputs.sha256.new
+	@sha256sum $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SDC_ALL) $(FLOW_SOURCES) handoff/abstract_release_1.0.tsv $(layout_tool_inputs) | sed 's| .*/| |' > $(FLOW_BUILD)/inputs.sha256.new
 	@if cmp -s $(FLOW_BUILD)/inputs.sha256.new $(FLOW_BUILD)/inputs.sha256; then \
 	  rm $(FLOW_BUILD)/inputs.sha256.new; \
 	else \

@@ -53,3 +53,27 @@ set third [expr {$die_width / 3}]
 set_io_pin_constraint -pin_names $ahb -region top:0-$third
 set_io_pin_constraint -pin_names $north -region top:$third-[expr {2 * $third}]
 set_io_pin_constraint -pin_names $jtag -region top:[expr {2 * $third}]-$die_width
+
+# RELEASED PIN POSITIONS
+# The top already holds release 1.0's abstract, so every signal pin goes back to the shape that
+# release gave it. Pins placed so are fixed, and the pin placer leaves them where they are.
+set signal_pins [lsearch -all -inline -not -exact [concat $west $east $ahb $jtag $north] {}]
+set placed 0
+set table [open $::env(PIN_TABLE)]
+while {[gets $table line] >= 0} {
+  lassign [split $line \t] kind name direction use layer x1 y1 x2 y2
+  if {$kind ne "pin" || $use in {POWER GROUND}} {
+    continue
+  }
+  if {$name ni $signal_pins} {
+    error "pin table names $name, which is not a signal port"
+  }
+  place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
+    -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+  incr placed
+}
+close $table
+if {$placed != [llength $signal_pins]} {
+  error "pin table places $placed of [llength $signal_pins] signal pins"
+}
+puts "Pins: $placed signal pins placed as in [file tail $::env(PIN_TABLE)]"
