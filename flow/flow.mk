@@ -104,7 +104,14 @@ check-floorplan-selftest: place
 	fi
 	@grep '^FAIL supply' $(FLOW_BUILD)/unpowered.log || \
 	  { echo "check-floorplan-selftest: unconnected supply not reported"; exit 1; }
-	@echo "check-floorplan-selftest: the bad case fails as it must"
+	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 266275 178859 ) ;/' $(FLOW_BUILD)/placed.def > $(FLOW_BUILD)/shrunk.def
+	@if $(CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=check_floorplan_shrunk \
+	    PLACED_DEF_CHECKED=$(abspath $(FLOW_BUILD))/shrunk.def > $(FLOW_BUILD)/shrunk.log 2>&1; then \
+	  echo "check-floorplan-selftest: the check passed an outline other than release 1.0's"; exit 1; \
+	fi
+	@grep '^FAIL outline_released' $(FLOW_BUILD)/shrunk.log || \
+	  { echo "check-floorplan-selftest: a changed outline not reported"; exit 1; }
+	@echo "check-floorplan-selftest: the bad cases fail as they must"
 
 # SCAN CHAINS
 CHAIN_ORDER = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/chain_order.tcl \

@@ -1,6 +1,7 @@
 # TARGETS
-set target_utilization 62.0
-set utilization_tolerance 1.5
+# Release 1.0 sized the outline at 62% utilization. Later releases keep that outline, which the
+# top already holds, so the die is checked against it and utilization is only reported.
+set released_die {0.0 0.0 271.879 182.595}
 set target_aspect 1.5
 set aspect_tolerance 0.05
 set min_halo_um 2.0
@@ -44,7 +45,6 @@ proc plain {name} {
 }
 
 # FLOW SETTINGS
-result [expr {$::env(CORE_UTILIZATION) == $target_utilization}] flow_utilization "CORE_UTILIZATION $::env(CORE_UTILIZATION)"
 result [expr {$::env(MAX_ROUTING_LAYER) eq [lindex $signal_layers end]}] flow_top_layer "MAX_ROUTING_LAYER $::env(MAX_ROUTING_LAYER)"
 result [expr {[lsearch -exact $signal_layers $::env(MIN_ROUTING_LAYER)] >= 0}] flow_bottom_layer "MIN_ROUTING_LAYER $::env(MIN_ROUTING_LAYER)"
 set halo_x $::env(MACRO_ROWS_HALO_X)
@@ -57,6 +57,10 @@ set die_height [um [expr {[$die yMax] - [$die yMin]}]]
 set aspect [expr {$die_width / $die_height}]
 result [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] outline \
   [format "die %.1f x %.1f um, %.3f to 1" $die_width $die_height $aspect]
+set die_box [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+set die_offset [tcl::mathfunc::max {*}[lmap now $die_box released $released_die {expr {abs($now - $released)}}]]
+result [expr {$die_offset < 0.001}] outline_released \
+  [format "die (%.3f %.3f) to (%.3f %.3f) um against release 1.0's (%.3f %.3f) to (%.3f %.3f)" {*}$die_box {*}$released_die]
 
 # CELLS AND MACROS
 set macros {}
@@ -106,8 +110,7 @@ while {[gets $floorplan_file line] >= 0} {
 }
 close $floorplan_file
 set utilization [expr {100 * $floorplan_area / $core_area}]
-result [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] utilization \
-  [format "%.1f%% at the floorplan, cells and macros over the core" $utilization]
+puts [format "INFO utilization %.1f%% at the floorplan, cells and macros over the core" $utilization]
 
 # STAGGER DELAYS
 # The shift stagger delay lines must reach the placed design whole.
