@@ -15,6 +15,41 @@ figure comes from the routed layout of commit ``69a5b6a``
 port does is given in the interface note, and the function in the
 specification. Neither is repeated here.
 
+Release 1.1
+-----------
+
+Release 1.1 gates the clocks of the registers that hold, and is placed and
+routed again on release 1.0's outline. For the top, the changes are these:
+
+- The abstract is unchanged. ``make handoff-check`` compares the new LEF with
+  a table of release 1.0's (``handoff/abstract_release_1.0.tsv``, written by
+  ``scripts/abstract_table.py`` from the 1.0 abstract): outline, origin,
+  every pin shape and every obstruction are equal (339 items, 0 differ).
+  The signal pins are placed from that table, so they cannot drift.
+- Power at SS on the workload run is 128.2 mW, against 141.2 mW (run 24).
+  The macros' share is unchanged at 99.7 mW. The logic draws 28.5 mW, of
+  which registers 14.9, clock tree and gates 7.5, other logic 6.0 and hold
+  buffers 0.1.
+- Static IR drop: see ``doc/ir_results.rst``. Shift drops 0.49% on VDD and
+  0.44% on VSS at 1.25 times the load. Every gate is open in shift, so
+  every register still toggles, and the 412 gates add 0.08 mW of their own.
+  The shift load is 24.7 mW against 27.3 mW, because the netlist has some
+  12,000 fewer cells (the feedback muxes and inverters that the gates
+  replaced).
+- The timing at the ports still follows the budgets below. The worst port
+  hold is now ``scan_in[15]``, +6.2 ps at FF with the board driver (run 24).
+  Timed without the driver, as the Liberty models are, the worst functional
+  hold at the inputs is -13.7 ps at SS, -10.4 ps at TT and -5.9 ps at FF
+  (release 1.0: -4.7, -7.3 and -6.2 ps), so the rule on input drivers below
+  matters more than before.
+- The ECO stage repairs capture hold, and the capture mask is empty.
+- Every inferred clock gate takes ``scan_en`` as its test enable (see Test
+  modes).
+
+The tables below were measured on release 1.0's layout (run 11) unless they
+name another run. The outline, pins, bands and supply are the same in
+release 1.1.
+
 Outline and pins
 ----------------
 
@@ -591,6 +626,14 @@ Two static pins select the mode. ``test_mode`` switches every scan flop's
 clock root from ``core_clk`` or ``hclk`` to ``tck``, holds the functional
 resets inactive and holds the macros' chip and write enables low. ``scan_en``
 shifts the chains and staggers the group clocks.
+
+Synthesis puts a clock gate on every register enable of 4 bits or more (380
+gates) and the RTL places 32 more on the track accumulators. The inferred
+gates take ``scan_en`` as their test enable, so they are open while the
+chains shift and follow their enables in capture and in the functional
+modes. The RTL's 32 gates take ``test_mode``, so in capture their registers
+load on every pulse. The test program must therefore expect a capture into a
+gated register only where its enable was true in the loaded pattern.
 
 .. list-table::
    :header-rows: 1

@@ -18,10 +18,12 @@ it to 3%.
 Results
 -------
 
-The functional figures are those of the sign-off command's ``ir`` check in
-run 11 (SIGNOFF PASS, same figures as run 10). The shift figures are those of
-``make shift-ir`` on the same layout. The column at 1.25 times scales the
-functional drops by 1.25. Every figure is an estimate (see below).
+The figures are those of release 1.1 (layout of commit ``146241f``). The
+functional figures come from the sign-off command's ``ir`` check in the
+release run 25, the shift figures from ``make shift-ir`` on the same layout.
+The column at 1.25 times scales the functional drops by 1.25. Release 1.0's
+figures (run 11) stand in the last column. Every figure is an estimate (see
+below).
 
 .. list-table::
    :header-rows: 1
@@ -31,31 +33,31 @@ functional drops by 1.25. Every figure is an estimate (see below).
      - Drop
      - Limit
      - At 1.25 times the load
-     - Run
+     - Release 1.0
    * - Functional, VDD
-     - 141.2 mW, 1.0 times
-     - 14.2 mV, 2.25%
+     - @FUNC_LOAD@, 1.0 times
+     - @FUNC_VDD@
      - 2.4%
-     - 2.81% (limit 3%)
-     - run 11, sign-off ``ir``
+     - @FUNC_VDD_125@ (limit 3%)
+     - 2.25%
    * - Functional, VSS
-     - 141.2 mW, 1.0 times
-     - 12.1 mV, 1.92%
+     - @FUNC_LOAD@, 1.0 times
+     - @FUNC_VSS@
      - 2.4%
-     - 2.40% (limit 3%)
-     - run 11, sign-off ``ir``
+     - @FUNC_VSS_125@ (limit 3%)
+     - 1.92%
    * - Shift, VDD
-     - 27.3 mW, 1.25 times
-     - 2.8 mV, 0.45%
-     - 3%
-     - 0.45%
-     - ``make shift-ir``
-   * - Shift, VSS
-     - 27.3 mW, 1.25 times
+     - 24.7 mW, 1.25 times
      - 3.1 mV, 0.49%
      - 3%
      - 0.49%
-     - ``make shift-ir``
+     - 0.45%
+   * - Shift, VSS
+     - 24.7 mW, 1.25 times
+     - 2.8 mV, 0.44%
+     - 3%
+     - 0.44%
+     - 0.49%
 
 The percentages are of 0.63 V. Coordinates are in um from the die's lower left
 corner (the die is 271.9 x 182.6 um).
@@ -66,34 +68,41 @@ corner (the die is 271.9 x 182.6 um).
    * - Mode and rail
      - x, y (um)
      - Instance
-     - What lies there
    * - Functional, VDD
-     - 265.7, 19.1
-     - ``u_solver.g_record[0].u_record.u_macro``
-     - Record macro 0, the southmost two-port macro on the east edge. The
-       bump above it is a VSS bump, and the nearest VDD bumps are 47 um north
-       and 55 um west.
+     - @FUNC_VDD_AT@
    * - Functional, VSS
-     - 13.8, 89.6
-     - ``macro_clkbuf_8`` (BUFx6f)
-     - The write clock buffer of event buffer macro 0, beside the north end of
-       that macro on the west edge, 23 um north of the nearest VSS bump.
+     - @FUNC_VSS_AT@
    * - Shift, VDD
-     - 241.9, 119.1
-     - ``_188155_`` (OA21x2)
-     - Solver logic among the ``u_solver.first_part`` flops, 20 um west of
-       record macro 3. The nearest bump is a VSS bump, and the nearest VDD
-       bump is 31 um west.
+     - 184.4, 159.0
+     - ``_151901_``, logic in the band above the banks
    * - Shift, VSS
-     - 268.8, 156.1
-     - ``u_solver.second_part[2][23]`` (SDFHx1)
-     - A solver scan flop at the east edge, north of the record macros, just
-       south of a VDD bump's pad. The nearest VSS bump is 40 um south.
+     - 253.9, 84.8
+     - ``_158398_``, solver logic west of the record macros
 
-In both modes the worst point of a rail lies near the east or west edge, under
-or beside a bump of the other rail. Both functional worst points are at
-two-port macros, each of which draws 8.1 mW on an 8.4 um width. In shift the
-macros draw 0.1 mW, and the worst points move into the solver's logic.
+In release 1.0 the worst points lay near the east and west edges, under or
+beside a bump of the other rail, and the functional ones at two-port macros,
+each of which draws 8.1 mW on an 8.4 um width. In shift the macros draw
+0.1 mW, and the worst points lie in the logic.
+
+Clock gating changes the loads in two ways. In the functional case the
+registers and their tree draw 12.0 mW less (run 20), while the macros, which
+set the worst points, draw the same. In shift every gate is open, so every
+register still toggles. The 412 gates add 0.08 mW of their own at 1.25 times
+the load, and the netlist has some 12,000 fewer cells, so the shift load fell
+from 27.3 to 24.7 mW.
+
+Macro supply pins
+-----------------
+
+In release 1.0 the register files' macro grids each kept a 1 um halo on all
+sides. The register files stand in stacks with abutting outlines, so each
+grid's halo cut the straps of its neighbour, and 12 M4 supply rails a net, on
+the six register files within 1 um of a shared edge, had no via. The layout
+tool's grid solver warned of it and took that metal as joined, while the
+open tool's solver, which our shift run and the sign-off check use, read it
+without a word. From release 1.1 the register-file grids take no halo above
+and below, every macro supply rail has its via, and the layout tool's solver
+reports every shape of both nets connected (run 23).
 
 Loads
 -----
@@ -102,7 +111,7 @@ Functional
    The heaviest functional load of the specification is a burst in which
    every event hits a track in every lane while the solver is busy. The
    sign-off power check runs the testbench's workload run on the final
-   netlist at SS with the extracted parasitics, which gives 141.2 mW. Of that,
+   netlist at SS with the extracted parasitics, which gives @FUNC_LOAD@. Of that,
    99.7 mW is in the macros. Each 64x256 bank counts its Liberty power
    (3.4 mW) plus the specified 3 mW, and each two-port macro its Liberty power
    (6.6 mW) plus the specified 1.5 mW. The grid is solved at 1.0 times this
@@ -114,8 +123,8 @@ Shift
    layout tool. It sets an activity of 0.5 on every register output and every
    input against ``tck`` (200 MHz), takes cell power from the SS Liberty, and
    counts 0.1 mW for each macro in place of its Liberty power. That is
-   20.42 mW of cells and 1.40 mW of macros. Every instance's power is then
-   multiplied by 1.25, which gives 27.27 mW, and the grid is solved at that
+   18.33 mW of cells and 1.40 mW of macros. Every instance's power is then
+   multiplied by 1.25, which gives 24.66 mW, and the grid is solved at that
    load.
 
 Feed points
@@ -156,8 +165,8 @@ Maps
 .. image:: ir_shift.png
    :alt: shift static drop on VDD and VSS
 
-The upper picture is the functional case of run 11 and the lower one the shift
-case of ``make shift-ir``. North is up. Each pixel is about 0.68 um square and
+The upper picture is the functional case of the release run 25 and the lower
+one the shift case of ``make shift-ir``, both on release 1.1's layout. North is up. Each pixel is about 0.68 um square and
 shows the largest drop among the cell supply pins inside it. The grid solver
 gives each macro one supply node, so a macro is drawn as its outline filled with
 the drop at that node. The white marks are the rail's feed points and the
@@ -170,7 +179,7 @@ sources, and the voltage files of the two runs (``ir/VDD.voltage.csv`` and
 ``ir/VSS.voltage.csv`` of the sign-off run, ``shift_ir_VDD.csv`` and
 ``shift_ir_VSS.csv`` of the shift IR run). The sign-off run folder is set by
 ``IR_SIGNOFF_OUT`` (``build/signoff-full`` by default). These pictures were
-drawn with ``IR_SIGNOFF_OUT=build/signoff-run11``. The script stops without a
+drawn by the release run 25 from its own sign-off folder. The script stops without a
 picture on a file it cannot read, a line it cannot parse, a file without
 nodes, a pin of the other rail or a voltage beyond the rail.
 ``make ir-maps-selftest`` feeds it a functional VDD file with one line cut

@@ -637,6 +637,12 @@ placement run of commit ``3d46f4d``). At 62% starting utilization that asks for
 a core of 47,300 um2, which a 3:2 outline makes about 268 x 178 um (die
 272 x 183 um).
 
+From release 1.1 the outline is held at release 1.0's, because the top
+already holds that abstract: die 271.879 x 182.595 um, core from
+(2.052, 2.160) to (269.838, 180.360) um, 59.6% utilized by the gated netlist
+at the floorplan. The signal pins are placed from release 1.0's abstract
+table (``handoff/abstract_release_1.0.tsv``).
+
 - Each lane's four banks stand in two columns of two, abutted from the south
   core edge (2 x 46.8 = 93.6 um). The west column is mirrored so that the pins
   of every bank face the lane's logic channel between the columns, where the

@@ -62,7 +62,8 @@ Synthesis ties each inferred gate's SE low. The scan swap joins all 380 to
 Layout
 ------
 
-The floorplan, pins, macros and M7 bands are those of release 1.0. At the
+The floorplan scripts, macro placement and M7 bands are those of release
+1.0. At the
 clock tree the builder made 1,729 clock buffers (885 in release 1.0) and the
 register skew read 52 ps at SS from placement parasitics. Hold repair added
 4,995 cells where release 1.0 needed 2,597, mostly on scan paths. Cell area at
@@ -83,21 +84,37 @@ slack, electrical, power, placement):
 The register-file grids were changed at the same time (run 23), so that
 every macro supply rail gets its via.
 
+Two more faults showed in the own checks of that layout:
+
+- The outline had shrunk to 266.3 x 178.9 um, because the flow sized the core
+  at 62% utilization of the smaller gated netlist. The die and core of
+  release 1.0 are now given outright (``DIE_AREA``, ``CORE_AREA``), and the
+  floorplan check holds the die to release 1.0's.
+- With the new placement the pin placer moved 252 of the 339 abstract items
+  against release 1.0's table. Every signal pin is now placed from that table
+  before the pin placer runs, and the hand-off check finds the abstract equal
+  to release 1.0's.
+
+The layout with release 1.0's die but pins still free read a core_clk skew
+of 61.0 ps at SS, 1 ps over the limit. The final layout, with the pins in
+place, reads 43.5 ps. Nothing was changed for skew alone, so the margin rests
+on this one layout.
+
 Results
 -------
 
-The figures are from ``signoff run --only
-slack,clocks,electrical,power,placement,goals,routing`` on commit
-``8939800`` (``build/so-dev2``) and from the project's own checks on the same
-layout. The per-group power split is ``scripts/power_groups.py`` on the power
-check's instance table. Release 1.0's split comes from run 18's table.
+The figures are from run 24 (``signoff run --only
+placement,power,slack,routing,size,constrained,exceptions,goals --record``)
+and the project's own checks on the layout of commit ``146241f``. The
+per-group power split is ``scripts/power_groups.py`` on the power check's
+instance table, and release 1.0's split comes from run 18's table.
 
 .. list-table:: Power at SS on the workload run (mW)
    :header-rows: 1
 
    * - Group
      - Release 1.0
-     - Gated
+     - Release 1.1
    * - Macros, from their views
      - 66.7
      - 66.7
@@ -109,56 +126,62 @@ check's instance table. Release 1.0's split comes from run 18's table.
      - 14.9
    * - Clock tree and gates
      - 10.4
-     - 8.1
+     - 7.5
    * - Other logic
      - 7.1
-     - 6.2
+     - 6.0
    * - Hold buffers
      - 0.0
      - 0.1
    * - Total
      - 141.2
-     - 129.1
+     - 128.2
 
-.. list-table:: Layout checks
+.. list-table:: Layout figures
    :header-rows: 1
 
-   * - Check
+   * - Figure
      - Release 1.0
-     - Gated
-   * - Setup slack, func SS (flow's timing)
+     - Release 1.1
+   * - Cell area (``make figures``)
+     - 18,453.8 um2
+     - 17,412 um2
+   * - Logic cells
+     - 119,539
+     - 107,094
+   * - Worst setup, every mode and corner
      - +35.4 ps
-     - +13.9 ps
-   * - Hold slack, FF (flow's timing)
+     - +29.0 ps (``upd_ready`` at SS)
+   * - Worst hold, every mode and corner
      - +3.4 ps
-     - +6.4 ps
+     - +6.0 ps (at FF)
    * - Register skew, core_clk SS
      - 32.4 ps
-     - 45.6 ps
+     - 43.5 ps
    * - Stagger, least (FF)
      - 310.8 ps
-     - 310.3 ps
+     - 318.1 ps
    * - Hold cells, share of cell area
      - 1.92%
-     - 2.26%
+     - 2.35%
    * - SLVT share of logic cells
      - 3.8%
-     - 4.0%
+     - 3.4%
    * - Gates below exactly one root
      - 32 of 32
      - 412 of 412
 
-Release 1.0's figures are from its own check logs. The skew grew by 13 ps
-with the gated branches, and stays 14 ps inside the limit. The registers
-draw 9.1 mW less. The clock tree and gates draw 2.3 mW less,
-although the tree has twice the buffers, because the leaves behind a closed
-gate stand still. The goal of 130 mW is met with 0.9 mW to spare. No RTL
-enables were added.
+The skew grew by 11 ps with the gated branches and stays 16 ps inside the
+limit. The registers draw 9.1 mW less. The clock tree and gates draw 2.9 mW
+less, although the tree has twice the buffers, because the leaves behind a
+closed gate stand still. The power goal of 130 mW is met with 1.8 mW to
+spare, and the cell-area goal of 17,600 um2 with 188 um2. No RTL enables
+were added.
 
 Not checked here
 ----------------
 
-- Power and the figures above come from partial sign-off runs. The whole
-  run on the final layout is run 24.
+- The figures above come from a partial sign-off run. The whole run on this
+  layout is the release run 25.
 - The capture hold misses of the new layout are repaired in the ECO stage
   (run 22).

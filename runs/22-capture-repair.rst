@@ -187,10 +187,39 @@ Checks on the repaired layouts:
   321 of its 1,541 endpoints under the margin, the rest having been mended by
   func's 1,230 cells.
 
+Release 1.1 layout
+------------------
+
+On the layout of commit ``146241f`` capture had more misses than release
+1.0's, because the gated registers of one group now sit behind subtrees of
+their own. The stage repaired them all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Before repair
+     - Endpoints under the 3 ps margin
+     - Repaired
+     - After repair
+   * - FF
+     - -1.62 ps
+     - 74 (2 met once others were mended)
+     - 72, one cell each
+     - +3.79 ps
+   * - SS
+     - -6.00 ps
+     - 87 (64 met already)
+     - 23, one cell each
+     - +1.10 ps (6 endpoints under the margin, none missing)
+
+``make capture-mask`` then wrote an empty mask, and ``make capture-timing``
+passed 28 of 28 items at each corner. The sign-off modes were unchanged by
+the repair (the stage's own timing after repair, and run 24).
+
 Not run
 -------
 
-- The 1.1 layout did not exist yet. The figures above are release 1.0's.
 - Capture is timed on the flow's SPEF only, not by sign-off's extraction.
 - The stage's capture sessions time the checks that its other sessions time.
   The capture script also turns on recovery, removal and gated-clock checks,
