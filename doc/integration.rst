@@ -30,7 +30,9 @@ routed again on release 1.0's outline. For the top, the changes are these:
   The macros' share is unchanged at 99.7 mW. The logic draws 28.5 mW, of
   which registers 14.9, clock tree and gates 7.5, other logic 6.0 and hold
   buffers 0.1.
-- Static IR drop: see ``doc/ir_results.rst``. Shift drops 0.49% on VDD and
+- Static IR drop (``doc/ir_results.rst``): functional 2.14% on VDD and 1.61%
+  on VSS at 1.0 times the load (release 1.0: 2.25% and 1.92%), at the same
+  worst points as before. Shift drops 0.49% on VDD and
   0.44% on VSS at 1.25 times the load. Every gate is open in shift, so
   every register still toggles, and the 412 gates add 0.08 mW of their own.
   The shift load is 24.7 mW against 27.3 mW, because the netlist has some

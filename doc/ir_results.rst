@@ -35,16 +35,16 @@ below).
      - At 1.25 times the load
      - Release 1.0
    * - Functional, VDD
-     - @FUNC_LOAD@, 1.0 times
-     - @FUNC_VDD@
+     - 128.2 mW, 1.0 times
+     - 13.5 mV, 2.14%
      - 2.4%
-     - @FUNC_VDD_125@ (limit 3%)
+     - 2.68% (limit 3%)
      - 2.25%
    * - Functional, VSS
-     - @FUNC_LOAD@, 1.0 times
-     - @FUNC_VSS@
+     - 128.2 mW, 1.0 times
+     - 10.1 mV, 1.61%
      - 2.4%
-     - @FUNC_VSS_125@ (limit 3%)
+     - 2.01% (limit 3%)
      - 1.92%
    * - Shift, VDD
      - 24.7 mW, 1.25 times
@@ -69,9 +69,13 @@ corner (the die is 271.9 x 182.6 um).
      - x, y (um)
      - Instance
    * - Functional, VDD
-     - @FUNC_VDD_AT@
+     - 265.7, 19.1
+     - ``u_solver.g_record[0].u_record.u_macro``, record macro 0, the
+       southmost two-port macro on the east edge, as in release 1.0
    * - Functional, VSS
-     - @FUNC_VSS_AT@
+     - 13.8, 89.6
+     - ``macro_clkbuf_8`` (BUFx6f), the write clock buffer of event buffer
+       macro 0 on the west edge, as in release 1.0
    * - Shift, VDD
      - 184.4, 159.0
      - ``_151901_``, logic in the band above the banks
@@ -111,7 +115,7 @@ Functional
    The heaviest functional load of the specification is a burst in which
    every event hits a track in every lane while the solver is busy. The
    sign-off power check runs the testbench's workload run on the final
-   netlist at SS with the extracted parasitics, which gives @FUNC_LOAD@. Of that,
+   netlist at SS with the extracted parasitics, which gives 128.2 mW. Of that,
    99.7 mW is in the macros. Each 64x256 bank counts its Liberty power
    (3.4 mW) plus the specified 3 mW, and each two-port macro its Liberty power
    (6.6 mW) plus the specified 1.5 mW. The grid is solved at 1.0 times this

@@ -191,6 +191,60 @@ runs that decided something are beside this file.
      - none at the route gate
      - 0
      - 32,588
+   * - 20 clock gating
+     - ``146241f``
+     - synthesis with gates, layout to GDS, partial sign-off
+     - +29.0
+     - 0
+     - +6.0 ps, every mode
+     - none at the route gate
+     - 0
+     - 31,399
+   * - 21 stuck-at-1 macro fault
+     - ``2eac24c``
+     - bench and mutants (seed 23 and default)
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - none
+   * - 22 capture repair in the ECO stage
+     - ``146241f`` (release 1.0's layout for the first trial)
+     - ECO on the routed layout
+     - +29.0
+     - 0
+     - capture +3.79 ps at FF, 0 misses
+     - none
+     - 0
+     - 31,399
+   * - 23 macro supply rails
+     - ``8939800``
+     - grid rebuilt on release 1.0's layout, shift IR
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - windows round the register files
+     - none
+   * - 24 figures recorded
+     - ``146241f``
+     - partial sign-off with --record, SIGNOFF PARTIAL
+     - +29.0
+     - 0
+     - +6.0 ps, every mode
+     - none at the route gate
+     - 0
+     - 31,399
+   * - 25 release 1.1
+     - ``146241f``, fast-forwarded to ``cca3273``
+     - clean build and full sign-off under the release bars, no verdict yet (22 checks passed, the rest running)
+     - +29.0
+     - 0
+     - +6.0 ps, every mode
+     - none at the route gate
+     - 0 router violations; deck running
+     - 31,399
 
 Area is placed cell area plus macro area. Run 04 came before the lane's second
 hand-off register (179 more flops a lane), which run 05 adds; its ten failing
