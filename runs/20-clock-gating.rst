@@ -143,9 +143,9 @@ instance table, and release 1.0's split comes from run 18's table.
    * - Figure
      - Release 1.0
      - Release 1.1
-   * - Cell area (``make figures``)
+   * - Cell area (sign-off placement figure)
      - 18,453.8 um2
-     - 17,412 um2
+     - 17,264.5 um2
    * - Logic cells
      - 119,539
      - 107,094
@@ -175,7 +175,7 @@ The skew grew by 11 ps with the gated branches and stays 16 ps inside the
 limit. The registers draw 9.1 mW less. The clock tree and gates draw 2.9 mW
 less, although the tree has twice the buffers, because the leaves behind a
 closed gate stand still. The power goal of 130 mW is met with 1.8 mW to
-spare, and the cell-area goal of 17,600 um2 with 188 um2. No RTL enables
+spare, and the cell-area goal of 17,600 um2 with 336 um2. No RTL enables
 were added.
 
 Not checked here
