@@ -19,46 +19,31 @@ run. Nothing that the build or the sign-off's other checks read changed.
 Result
 ------
 
-When this record was written the sign-off had run for 68 minutes. These
-checks had ended, every one passing or not applicable:
+The sign-off ended in SIGNOFF PASS after 80 minutes:
 
 ::
 
-   N/A   frozen       the configuration freezes nothing
-   PASS  rebuilt      2 of 2 items passed, 0 s
-   PASS  lock         3 of 3 items passed, 0 s
-   N/A   antenna      the kit has no antenna rules
-   PASS  placement    4 of 4 items passed, 38 s
-   PASS  size         2 of 2 items passed, 42 s
-   PASS  structure    7 of 7 items passed, 52 s
-   PASS  grid         7 of 7 items passed, 69 s
-   PASS  design       14 of 14 items passed, 79 s
-   PASS  lvs          7 of 7 items passed, 381 s
-   PASS  crossings    12 of 12 items passed, 498 s
-   PASS  equiv        6 of 6 items passed, 617 s
-   PASS  macros       11 of 11 items passed, 869 s
-   PASS  coverage     3 of 3 items passed, 1300 s
-   PASS  parasitics   3 of 3 items passed, 1695 s
-   PASS  electrical   19 of 19 items passed, 1695 s
-   PASS  slack        63 of 63 items passed, 1703 s
-   PASS  corners      14 of 14 items passed, 1703 s
-   PASS  routing      6 of 6 items passed, 1734 s
-   PASS  rtl          7 of 7 items passed, 1762 s
-   PASS  bench        17 of 17 items passed, 1787 s
-   PASS  power        5 of 5 items passed, 1823 s
-   PASS  ir           2 of 2 items passed, 2114 s
    PASS  gatesim      24 of 24 items passed, 3770 s
+   PASS  exceptions   3 of 3 items passed, 4527 s
+   PASS  clocks       36 of 36 items passed, 4527 s
+   PASS  constrained  26 of 26 items passed, 4528 s
+   PASS  sdc          31 of 31 items passed, 4528 s
+   PASS  drc          3 of 3 items passed, 4590 s
+           note: the deck ran on 107 of the die's 532 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 4776 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS kinneret_eft: 30 passed; not applicable: frozen, antenna, levels, faults
 
-``drc``, ``clocks``, ``mutants``, ``constrained``, ``exceptions``, ``sdc``,
-``goals`` and ``record`` were still running, and the own checks, the
-worst-path tables and the IR maps come after them. No verdict is claimed
-for this run. The functional IR figures of ``doc/ir_results.rst`` are those
-of its ``ir`` check (2.14% on VDD, 1.61% on VSS). The IR maps committed in
-``doc/`` are still release 1.0's, since the run had not drawn new ones.
-
-The same layout, built in the development folder from the same content,
-passed every own check with its bad case, the floorplan, route, M7 band,
-chain-order and equivalence checks of CI and ``make function``.
+The other checks (lock, rebuilt, placement, size, structure, grid, design,
+LVS, crossings, equiv, macros, coverage, parasitics, electrical, slack,
+corners, routing, RTL, bench, power, IR) passed earlier in the same run. The
+functional IR figures of ``doc/ir_results.rst`` are those of its ``ir`` check
+(2.14% on VDD, 1.61% on VSS). The own checks, worst-path tables and IR maps
+that ``make release`` runs after the sign-off had not ended when this record
+was committed, so the IR maps in ``doc/`` are still release 1.0's. The same
+layout, built in the development folder from the same content, passed every
+own check with its bad case.
 
 Not run, or resting on less
 ---------------------------

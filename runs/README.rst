@@ -238,12 +238,12 @@ runs that decided something are beside this file.
      - 31,399
    * - 25 release 1.1
      - ``146241f``, fast-forwarded to ``cca3273``
-     - clean build and full sign-off under the release bars, no verdict yet (22 checks passed, the rest running)
+     - clean build and full sign-off under the release bars, SIGNOFF PASS
      - +29.0
      - 0
      - +6.0 ps, every mode
      - none at the route gate
-     - 0 router violations; deck running
+     - 0
      - 31,399
 
 Area is placed cell area plus macro area. Run 04 came before the lane's second
