@@ -169,8 +169,10 @@ Maps
 .. image:: ir_shift.png
    :alt: shift static drop on VDD and VSS
 
-The upper picture is the functional case of the release run 25 and the lower
-one the shift case of ``make shift-ir``, both on release 1.1's layout. North is up. Each pixel is about 0.68 um square and
+The pictures in this commit are still release 1.0's (run 11 and its shift
+run), because the release run 25 had not drawn new ones when it was
+committed. The upper picture is the functional case and the lower one the
+shift case of ``make shift-ir``. North is up. Each pixel is about 0.68 um square and
 shows the largest drop among the cell supply pins inside it. The grid solver
 gives each macro one supply node, so a macro is drawn as its outline filled with
 the drop at that node. The white marks are the rail's feed points and the
@@ -183,7 +185,7 @@ sources, and the voltage files of the two runs (``ir/VDD.voltage.csv`` and
 ``ir/VSS.voltage.csv`` of the sign-off run, ``shift_ir_VDD.csv`` and
 ``shift_ir_VSS.csv`` of the shift IR run). The sign-off run folder is set by
 ``IR_SIGNOFF_OUT`` (``build/signoff-full`` by default). These pictures were
-drawn by the release run 25 from its own sign-off folder. The script stops without a
+drawn with ``IR_SIGNOFF_OUT=build/signoff-run11`` on release 1.0's layout. The script stops without a
 picture on a file it cannot read, a line it cannot parse, a file without
 nodes, a pin of the other rail or a voltage beyond the rail.
 ``make ir-maps-selftest`` feeds it a functional VDD file with one line cut
