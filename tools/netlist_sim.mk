@@ -82,22 +82,24 @@ chain-flush-selftest: $(NSIM_CELLS)
 	@echo "chain-flush-selftest: the bad cases fail as they must"
 
 # MEMORY BIST ON THE NETLIST
-# A clean run, then a stuck-at fault in one bank and in one record macro, each of which must set
-# its own fail bit alone. The macro models take the instance by the end of its path.
+# A clean run, then a stuck-at-0 fault in one bank and in one record macro and a stuck-at-1 fault
+# in the same record macro, each of which must set its own fail bit alone. The macro models take
+# the instance by the end of its path.
 MBIST_DIR = $(NSIM_BUILD)/mbist
 MBIST_BANK = g_lane[1].u_lane.g_bank[1].u_bank.u_macro
 MBIST_BANK_BIT = 5
 MBIST_RECORD = u_solver.g_record[2].u_record.u_macro
 MBIST_RECORD_BIT = 12
 
-# $(1) is the run name, $(2) the plusargs and $(3) the text the fault model must print, if any.
+# $(1) is the run name, $(2) the plusargs, $(3) the text the fault model must print, if any, and
+# $(4) the stuck value that it must print (0 if empty).
 define mbist_run
 $(call poppy_run,mbist_tb,$(NSIM_CELLS) $(NSIM_MACROS) $(FINAL_NETLIST) tests/netlist/mbist_tb.sv $(2)) \
   > $(MBIST_DIR)/$(1).log 2>&1; echo "exit $$?" >> $(MBIST_DIR)/$(1).log
 @echo "$(1):"; grep '^FAIL\|^PASS done\|passed,\|stuck-at\|^exit' $(MBIST_DIR)/$(1).log || true
 @grep -q '^exit 0$$' $(MBIST_DIR)/$(1).log && ! grep -q '^FAIL' $(MBIST_DIR)/$(1).log && \
   grep -q '^mbist-netlist: 15 passed, 0 failed' $(MBIST_DIR)/$(1).log
-$(if $(3),@grep -q 'stuck-at-0 .*$(3)' $(MBIST_DIR)/$(1).log || \
+$(if $(3),@grep -q 'stuck-at-$(or $(4),0) .*$(3)' $(MBIST_DIR)/$(1).log || \
   { echo "FAIL $(1): no macro took the fault"; exit 1; })
 endef
 
@@ -107,7 +109,8 @@ mbist-netlist: $(NSIM_CELLS)
 	$(call mbist_run,clean,)
 	$(call mbist_run,bank,+mbist_fault=$(MBIST_BANK) +mbist_fail_bit=$(MBIST_BANK_BIT),g_bank\[1\])
 	$(call mbist_run,record,+mbist_fault=$(MBIST_RECORD) +mbist_fail_bit=$(MBIST_RECORD_BIT),g_record\[2\])
-	@echo "mbist-netlist: clean run and both faults pass"
+	$(call mbist_run,record-stuck1,+mbist_fault=$(MBIST_RECORD) +mbist_stuck=1 +mbist_fail_bit=$(MBIST_RECORD_BIT),g_record\[2\],1)
+	@echo "mbist-netlist: clean run and the three faults pass"
 
 # The bad case is the bank fault with the check told to expect the record's bit. It must fail on
 # both bits.
