@@ -42,16 +42,16 @@
     "plusargs": [
       "+test=workload",
       "+test=stream",
-      "+test=hazard",
+      "+test=hazard_random",
       "+test=stall",
       "+test=retire",
-      "+test=random",
       "+test=slots",
       "+test=ahb",
       "+test=resets",
       "+test=mbist",
       "+test=mbist_fault +mbist_fault=g_lane[1].u_lane.g_bank[1].u_bank.u_macro +mbist_fail_bit=5",
-      "+test=mbist_fault +mbist_fault=u_solver.g_record[2].u_record.u_macro +mbist_fail_bit=12"
+      "+test=mbist_fault +mbist_fault=u_solver.g_record[2].u_record.u_macro +mbist_fail_bit=12",
+      "+test=mbist_fault +mbist_fault=u_solver.g_record[2].u_record.u_macro +mbist_stuck=1 +mbist_fail_bit=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -65,9 +65,9 @@ First review
        select opens the gates on macro branches; the start is a synchronized
        level request with a rising-edge rule; ``trst_n`` resets the TAP.
      - ``test=mbist``, ``test=mbist_fault`` (stuck-at-0 cells in a bank and in
-       a record macro, and a stuck-at-1 cell in a record macro in the sign-off
-       configuration's extra bench); ``make mbist-netlist`` on the final
-       netlist; ``make reset-four-state``
+       a record macro, and a stuck-at-1 cell in the same record macro);
+       ``make mbist-netlist`` on the final netlist (the same three faults);
+       ``make reset-four-state``
    * - R7
      - In shift the hclk root belongs to no group.
      - serious
@@ -96,14 +96,14 @@ First review
      - Rows and columns beyond the patch edge alias a neighbouring track.
      - minor
      - Out-of-patch rows and columns are never read and count as empty.
-     - ``test=hazard`` (rows and columns 0 and 15 next to an adjacent track),
+     - ``test=hazard_random``, hazard part (rows and columns 0 and 15 next to an adjacent track),
        ``test=slots`` (scrub across the 16-bit wrap)
    * - R12
      - Overlapping tracks in one lane halve the throughput.
      - minor
      - Overlapping seeds and splits go to another lane when one has a free
        slot; throughput stated as one event per 2k cycles.
-     - ``test=hazard`` (two and three overlapping tracks), ``test=slots``
+     - ``test=hazard_random``, hazard part (two and three overlapping tracks), ``test=slots``
        (overlap at the patch edges, and across each block edge of every slot),
        ``test=workload``
    * - R13
@@ -115,7 +115,7 @@ First review
      - The first write after a clear exposes old pixels.
      - minor
      - Row-valid is set at write-back and forwarded with the pixel.
-     - ``test=hazard`` (seed then two back-to-back events on one row)
+     - ``test=hazard_random``, hazard part (seed then two back-to-back events on one row)
    * - R15
      - Scan ports reach three staggered groups.
      - minor

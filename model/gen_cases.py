@@ -211,8 +211,10 @@ def stream():
 
 
 # HAZARD
-def hazard():
-    case = Case('hazard')
+def hazard(case=None):
+    own = case is None
+    if own:
+        case = Case('hazard')
     rng = random.Random(303)
     register_reset_checks(case)
     case.configure(size=16, window=2048, shift=3)
@@ -348,7 +350,8 @@ def hazard():
                 ts += rng.randint(5, 40)
                 case.event(ox + u, oy + v, ts, rng.randrange(2))
     assert [(record.ox, record.oy) for record in case.model.records].count((ox, oy)) == LANES
-    case.finish()
+    if own:
+        case.finish()
 
 
 # STALL
@@ -525,9 +528,12 @@ def retire():
 
 
 # RANDOM
-def random_case():
-    case = Case('random')
+def random_case(case=None):
+    own = case is None
+    if own:
+        case = Case('random')
     rng = random.Random(606)
+    first_event = case.events
     refused = 0
 
     def random_config():
@@ -561,7 +567,7 @@ def random_case():
     case.seeds([rng.choice(clusters) if rng.random() < 0.6 else random_centre() for _ in range(12)])
 
     edges = {}
-    while case.events < 4000:
+    while case.events - first_event < 4000:
         roll = rng.random()
 
         # CONFIGURATION, SEEDS AND HOST RETIRES
@@ -602,8 +608,9 @@ def random_case():
             x, y = rng.randrange(4096), rng.randrange(4096)
         if not case.event(x & 0xFFF, y & 0xFFF, ts, rng.randrange(2), careful=True):
             refused += 1
-    print(f'random: {refused} events refused as ambiguous')
-    case.finish()
+    print(f'{case.name}: {refused} events refused as ambiguous')
+    if own:
+        case.finish()
 
 
 # SLOTS
@@ -881,8 +888,27 @@ def slots_case():
     case.finish()
 
 
+# HAZARD, THEN RANDOM
+# The hazard case and the random case in one run of the block, without a reset between them.
+# Between the two, the status is read, every slot is retired by the host and the status is read
+# again, so the random part starts from an empty table but with the registers, the batch counters
+# and the newest time stamp that the hazard part left. Each part draws from its own generator.
+def hazard_random():
+    case = Case('hazard_random')
+    hazard(case)
+    case.check_status()
+    for slot in range(SLOTS):
+        if case.model.records[slot].active:
+            case.host_retire(slot)
+    case.idle()
+    case.check_status()
+    assert not any(record.active for record in case.model.records)
+    random_case(case)
+    case.finish()
+
+
 def main():
-    for build in (workload, stream, hazard, stall, retire, random_case, slots_case):
+    for build in (workload, stream, hazard, stall, retire, random_case, slots_case, hazard_random):
         build()
 
 

@@ -20,15 +20,6 @@ model = ["models/fakeram7_64x256.v"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
-# FAULT RUNS BEYOND THE BENCH
-# design.json already holds the twelve runs that a bench may have, so the stuck-at-1 fault in a
-# record macro runs here. It counts for coverage and mutants, but not at a release.
-[[extra_bench]]
-top = "eft_tb"
-files = ["tb/eft_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=mbist_fault +mbist_fault=u_solver.g_record[2].u_record.u_macro +mbist_stuck=1 +mbist_fail_bit=12"]
-
 # MODES
 [[mode]]
 name = "func"
