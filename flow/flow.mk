@@ -222,25 +222,38 @@ check-clocks-selftest: final
 
 # ROUTED DESIGN CHECK
 # Router violations, unrouted nets, macros, supply pins, unconstrained endpoints, constraints that
-# match nothing, and slack at both corners, each mode in a run of its own. Misses under a key of
-# signoff/pending are reported as listed.
+# match nothing, and slack at both corners, each mode and each corner in a session of its own:
+# with both corners loaded, a clock's latency can mix them. The two corners of a mode run side by
+# side, and their logs are joined in route_check_MODE.log. Misses under a key of signoff/pending
+# are reported as listed.
 ROUTE_CHECK_DB   ?= $(FINAL_DB)
 ROUTE_CHECK_SPEF ?= $(FINAL_SPEF)
 ROUTE_DRC_REPORT ?= $(FINAL_DRC_REPORT)
 ROUTE_CHECK_MODES = func shift mbist
+ROUTE_CHECK_CORNERS = slow fast
 
 .PHONY: route-check
 route-check: $(addprefix route-check-,$(ROUTE_CHECK_MODES))
 
 route-check-%: final
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/route_check.tcl RUN_LOG_NAME_STEM=route_check_$* \
-	  ROUTE_CHECK_DB=$(ROUTE_CHECK_DB) ROUTE_CHECK_SPEF=$(ROUTE_CHECK_SPEF) ROUTE_DRC_REPORT=$(ROUTE_DRC_REPORT) \
-	  ROUTE_CHECK_SDC=$(or $(ROUTE_CHECK_SDC_$*),$(CURDIR)/constraints/$*.sdc) PENDING_FILE=$(CURDIR)/signoff/pending \
-	  > $(FLOW_BUILD)/route_check_$*.log 2>&1 || { grep '^FAIL' $(FLOW_BUILD)/route_check_$*.log; tail -5 $(FLOW_BUILD)/route_check_$*.log; exit 1; }
+	@rm -f $(FLOW_BUILD)/route_check_$*.log $(foreach corner,$(ROUTE_CHECK_CORNERS),$(FLOW_BUILD)/route_check_$*_$(corner).log)
+	@pids=""; for corner in $(ROUTE_CHECK_CORNERS); do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/route_check.tcl RUN_LOG_NAME_STEM=route_check_$*_$$corner CORNERS=$$corner \
+	    ROUTE_CHECK_DB=$(ROUTE_CHECK_DB) ROUTE_CHECK_SPEF=$(ROUTE_CHECK_SPEF) ROUTE_DRC_REPORT=$(ROUTE_DRC_REPORT) \
+	    ROUTE_CHECK_SDC=$(or $(ROUTE_CHECK_SDC_$*),$(CURDIR)/constraints/$*.sdc) PENDING_FILE=$(CURDIR)/signoff/pending \
+	    > $(FLOW_BUILD)/route_check_$*_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	cat $(foreach corner,$(ROUTE_CHECK_CORNERS),$(FLOW_BUILD)/route_check_$*_$(corner).log) > $(FLOW_BUILD)/route_check_$*.log; \
+	if [ $$failed = 1 ]; then grep '^FAIL' $(FLOW_BUILD)/route_check_$*.log; \
+	  for corner in $(ROUTE_CHECK_CORNERS); do tail -5 $(FLOW_BUILD)/route_check_$*_$$corner.log; done; exit 1; fi
 	@grep -h '^PASS\|^LISTED\|^INFO' $(FLOW_BUILD)/route_check_$*.log
 	@if grep -E 'STA-[0-9]+\] .*(not found|matches nothing|does nothing)' $(FLOW_BUILD)/route_check_$*.log; then \
 	  echo "route-check-$*: a constraint matches nothing"; exit 1; fi
-	@grep -q ' passed, 0 failed' $(FLOW_BUILD)/route_check_$*.log || { echo "route-check-$*: no result line"; exit 1; }
+	@for corner in $(ROUTE_CHECK_CORNERS); do \
+	  grep -Eq '^(PASS|LISTED) setup_'$$corner' ' $(FLOW_BUILD)/route_check_$*_$$corner.log && \
+	  grep -q ' passed, 0 failed' $(FLOW_BUILD)/route_check_$*_$$corner.log || \
+	  { echo "route-check-$*: no slack or result line at $$corner"; exit 1; }; \
+	done
 
 # The bad case adds a router violation and a constraint on a port that does not exist. The check
 # must fail on both.
