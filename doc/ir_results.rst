@@ -20,7 +20,7 @@ Results
 
 The figures are those of release 1.1 (layout of commit ``146241f``). The
 functional figures come from the sign-off command's ``ir`` check in the
-release run 25, the shift figures from ``make shift-ir`` on the same layout.
+release run 25, and read the same in the whole run 27; the shift figures from ``make shift-ir`` on the same layout.
 The column at 1.25 times scales the functional drops by 1.25. Release 1.0's
 figures (run 11) stand in the last column. Every figure is an estimate (see
 below).
@@ -81,7 +81,8 @@ corner (the die is 271.9 x 182.6 um).
      - ``_151901_``, logic in the band above the banks
    * - Shift, VSS
      - 253.9, 84.8
-     - ``_158398_``, solver logic west of the record macros
+     - ``_158398_``, solver logic west of the record macros (the map names
+       a filler cell whose pin sits on the same grid node)
 
 In release 1.0 the worst points lay near the east and west edges, under or
 beside a bump of the other rail, and the functional ones at two-port macros,
@@ -169,9 +170,10 @@ Maps
 .. image:: ir_shift.png
    :alt: shift static drop on VDD and VSS
 
-The pictures in this commit are still release 1.0's (run 11 and its shift
-run), because the release run 25 had not drawn new ones when it was
-committed. The upper picture is the functional case and the lower one the
+The pictures are release 1.1's: the functional one from the ``ir`` check of
+the whole sign-off run 27 and the shift one from ``make shift-ir``, both on
+the layout of commit ``146241f`` as rebuilt in run 27's build folder (the
+same chain order and capture mask as committed). The upper picture is the functional case and the lower one the
 shift case of ``make shift-ir``. North is up. Each pixel is about 0.68 um square and
 shows the largest drop among the cell supply pins inside it. The grid solver
 gives each macro one supply node, so a macro is drawn as its outline filled with
@@ -184,8 +186,8 @@ with ``scripts/ir_map.py`` from the final layout (die and macros), the power
 sources, and the voltage files of the two runs (``ir/VDD.voltage.csv`` and
 ``ir/VSS.voltage.csv`` of the sign-off run, ``shift_ir_VDD.csv`` and
 ``shift_ir_VSS.csv`` of the shift IR run). The sign-off run folder is set by
-``IR_SIGNOFF_OUT`` (``build/signoff-full`` by default). These pictures were
-drawn with ``IR_SIGNOFF_OUT=build/signoff-run11`` on release 1.0's layout. The script stops without a
+``IR_SIGNOFF_OUT`` (``build/signoff-full`` by default, as for these
+pictures). The script stops without a
 picture on a file it cannot read, a line it cannot parse, a file without
 nodes, a pin of the other rail or a voltage beyond the rail.
 ``make ir-maps-selftest`` feeds it a functional VDD file with one line cut
