@@ -173,7 +173,8 @@ Maps
 The pictures are release 1.1's: the functional one from the ``ir`` check of
 the whole sign-off run 27 and the shift one from ``make shift-ir``, both on
 the layout of commit ``146241f`` as rebuilt in run 27's build folder (the
-same chain order and capture mask as committed). The upper picture is the functional case and the lower one the
+same chain order and capture mask as committed). The release run 28 drew
+the same two pictures byte for byte. The upper picture is the functional case and the lower one the
 shift case of ``make shift-ir``. North is up. Each pixel is about 0.68 um square and
 shows the largest drop among the cell supply pins inside it. The grid solver
 gives each macro one supply node, so a macro is drawn as its outline filled with

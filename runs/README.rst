@@ -245,6 +245,33 @@ runs that decided something are beside this file.
      - none at the route gate
      - 0
      - 31,399
+   * - 26 stuck-at-1 run in the bench
+     - ``91a9c32``
+     - bench and seed-23 mutants only (RTL)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+   * - 27 whole run with --record
+     - ``c902fef`` with ``91a9c32``'s bench
+     - clean build and full sign-off with --record, SIGNOFF PASS
+     - +29.0
+     - 0
+     - +6.0 ps, every mode
+     - none at the route gate
+     - 0
+     - 31,399
+   * - 28 release 1.1, final content
+     - ``91a9c32``, fast-forwarded to ``c0d677d``
+     - clean build and full sign-off under the release bars, SIGNOFF PASS
+     - +29.0
+     - 0
+     - +6.0 ps, every mode
+     - none at the route gate
+     - 0
+     - 31,399
 
 Area is placed cell area plus macro area. Run 04 came before the lane's second
 hand-off register (179 more flops a lane), which run 05 adds; its ten failing
