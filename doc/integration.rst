@@ -674,8 +674,42 @@ The clock root muxes are plain AND-OR cells, not glitch-free switches, so
 low. The stagger muxes are built the same way, so ``scan_en`` may change only
 while ``tck`` and both of its delayed copies are low. G0's registers see each
 ``tck`` edge about 1.29 ns after G2's at SS (run 11's mean arrivals), so
-``scan_en`` changes late in the low phase of ``tck`` or with ``tck`` stopped
-low. Neither switch is timed in any mode.
+``scan_en`` changes with ``tck`` stopped low. Neither switch is timed in any
+sign-off mode, since each pin is held by case analysis there.
+
+After a change of either pin the clocks stay low for at least 2.5 ns before
+their next rising edge (specification, section "Scan"). ``make
+test-pin-settle`` measures on the final layout how late the new value reaches
+its loads, from the port with a ``BUFx2_ASAP7_75t_R`` driver and the late
+derate of the other modes, and holds it to 2.3 ns (the quiet time less
+100 ps of SE setup and the 100 ps uncertainty of ``tck``). On release 1.1's
+layout (run 29):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Loads
+     - Latest at SS
+     - Latest at FF
+   * - ``scan_en``
+     - SE of 24,670 scan flops and 380 inferred clock gates, the selects of
+       the two stagger muxes
+     - 1,743.6 ps (a lane 0 bank's BIST register, at the end of the
+       ``scan_en`` tree)
+     - 839.2 ps
+   * - ``test_mode``
+     - SE of the 32 RTL clock gates, the chip and write enables of the 14
+       macros, the D pins of 124 registers, and the selects of the four root
+       muxes
+     - 514.4 ps (a record macro's read enable)
+     - 255.8 ps
+
+So the tester leaves at least 1.75 ns at SS between a change of ``scan_en``
+and the next rising edge of ``tck`` at the port, which the 2.5 ns quiet time
+covers. A running ``tck`` does not leave that time: after its falling edge,
+G0's delayed copy stays high for about 1.4 ns at SS, and the next rising edge
+comes 2.5 ns after the fall, so ``tck`` is stopped low for the change.
 
 Shift groups and stagger
 ~~~~~~~~~~~~~~~~~~~~~~~~

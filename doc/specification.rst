@@ -608,6 +608,18 @@ capture mask (``handoff/capture_mask.tsv``), and the test program masks its
 capture bit. The reason for each one left is given in the integration notes,
 section "Capture mask".
 
+``scan_en`` and ``test_mode`` are not timed in any mode, since each is held
+by case analysis. The test program changes ``scan_en`` only with ``tck``
+stopped low, once G0's delayed copy of ``tck`` is low too, and ``test_mode``
+only with every clock stopped low; after either change the clocks stay low
+for at least 2.5 ns (the quiet time) before the next rising edge. The new
+value must reach every load within the quiet time less 100 ps for the setup
+of an SE pin and the 100 ps clock uncertainty of ``tck``: the SE pin of every
+scan flop and clock gate, and the selects of the root and stagger muxes, at
+SS and FF. Our own check (``make test-pin-settle``) measures this on the
+final layout, from the ports with the tester's driver, and also checks that
+every SE pin is reached from one of the two ports.
+
 The chains are stitched by location after global placement, 16 of about 1,542
 cells. The chain-order description (``handoff/chain_order.tsv``, written from
 the final layout) maps every position of every chain to its register, with

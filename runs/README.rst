@@ -272,6 +272,15 @@ runs that decided something are beside this file.
      - none at the route gate
      - 0
      - 31,399
+   * - 29 test-pin settling
+     - this record's commit, layout of ``146241f``
+     - own check on the routed layout, SS and FF
+     - not timed
+     - not timed
+     - not timed
+     - none at the route gate
+     - 0
+     - 31,399
 
 Area is placed cell area plus macro area. Run 04 came before the lane's second
 hand-off register (179 more flops a lane), which run 05 adds; its ten failing
