@@ -273,7 +273,7 @@ runs that decided something are beside this file.
      - 0
      - 31,399
    * - 29 test-pin settling
-     - this record's commit, layout of ``146241f``
+     - ``0d61845``, layout of ``146241f``
      - own check on the routed layout, SS and FF
      - not timed
      - not timed
