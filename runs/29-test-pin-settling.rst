@@ -35,7 +35,8 @@ Change
 Result
 ------
 
-On release 1.1's layout (the development build of runs 27 and 28):
+On release 1.1's layout (the development build of run 27; the release run
+28's build, checked out at commit ``f2cd110``, gave the same six lines):
 
 ::
 
