@@ -52,7 +52,7 @@ export PIN_TABLE            = $(REPO_ROOT)/handoff/abstract_release_1.0.tsv
 export PLACE_DENSITY        = 0.70
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/global_place_post.tcl
 export SKIP_REPORT_METRICS    = 1
 
 # CLOCK TREE

@@ -6,7 +6,7 @@ FLOW_SDC_ALL ?= $(dir $(FLOW_SDC))common.sdc
 OPENROAD_EXE ?= openroad
 PICTURE_EXE  ?= openroad
 
-FLOW_HOOK_FILES = config.mk floorplan.tcl scan_swap.tcl scan_stitch.tcl tapcell.tcl pdn.tcl pins.tcl parasitics.tcl
+FLOW_HOOK_FILES = config.mk floorplan.tcl scan_swap.tcl spares.tcl scan_stitch.tcl global_place_post.tcl tapcell.tcl pdn.tcl pins.tcl parasitics.tcl
 FLOW_HOOK_FILES += cts.tcl cts_repair.tcl route.tcl route_gate.tcl
 FLOW_SOURCES  = $(addprefix flow/,$(FLOW_HOOK_FILES))
 FLOW_HOOKS    = $(abspath $(FLOW_BUILD))/hooks
