@@ -250,3 +250,72 @@ specification's Clock gating section), before its first run.
        root.
      - ``make check-clocks`` (every gate's registers under one
        root)
+
+Spare cells and metal-only ECO (release 1.2)
+--------------------------------------------
+
+These cases come from the plan for spare cells and the metal-only ECO stage
+(the specification's Spare cells and metal-only ECO section), before its
+first run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A later step removes, resizes or moves a spare (legalization, timing
+       or hold repair, fill, the ECO stage), so the table handed to the ECO
+       team is wrong.
+     - serious
+     - Spares are FIRM from their placement on, gates and ties
+       ``dont_touch``.
+     - ``make handoff-check`` (spare table against the routed block, with a
+       moved and a removed spare as bad case); signoff frozen (base_layers)
+       on the ECO layout
+   * - E2
+     - Spare flops on the tree break the skew limit or the stagger, or
+       unbalance the chains beyond 5%.
+     - serious
+     - Each flop takes the ungated root of the registers around it, and the
+       chains are cut equally after the spares join them.
+     - ``make check-clocks``, skew at each step (``make skew-steps``), chain
+       lengths in the chain-order description, chain flush
+   * - E3
+     - A spare input floats, or a tie is shared across clusters, so a spare
+       draws crowbar current or an ECO cut disturbs a distant cluster.
+     - moderate
+     - One tie cell per cluster drives every input of that cluster.
+     - ``make spare-table`` (every spare free, FIRM, gates ``dont_touch``);
+       signoff structure
+   * - E4
+     - Spares stand too far from the logic that an ECO in the hazard unit or
+       a lane would touch, so the ECO route misses timing or does not fit
+       on M2 to M6.
+     - serious
+     - Clusters centred on groups of the region's registers, the most in the
+       match stage and the hazard units.
+     - ``make spare-reach`` (distance from each region's registers to the
+       nearest spare of each kind); the qualification ECO's timing
+   * - E5
+     - An ECO route breaks the M7 bands, moves a pin or changes a held
+       layer.
+     - serious
+     - The ECO routes only touched nets, on M2 to M6, and stops on a net that
+       already uses a held layer.
+     - mask comparison of the ECO GDS with the base; ``make m7-bands`` on the
+       ECO layout; signoff frozen (pins, outline, held layers)
+   * - E6
+     - The mapped patch differs from the patched RTL, or an ECO-used flop is
+       not tested.
+     - serious
+     - Equivalence of the ECO netlist with the patched RTL's synthesis and
+       with the patched RTL; the bench run of the patched behaviour on the
+       ECO netlist; the flop stays in its chain.
+     - signoff equiv, rtl and gatesim on the ECO configuration; the
+       qualification bench on the base netlist (must fail) and the ECO
+       netlist; chain flush on the ECO netlist

@@ -774,3 +774,122 @@ the registers, gated and ungated alike, so a gated sink is balanced against
 the free ones through the gate's own delay. Gates are clocked ahead of their
 registers by that delay, which the gating setup check at the enable pin
 pays for.
+
+Spare cells and metal-only ECO
+------------------------------
+
+From release 1.2 the base layers hold spare cells, so that a fix found after
+tapeout can be made on metal masks alone. The spares are placed in clusters
+after global placement, in the regions that the data flow passes, and an ECO
+stage maps a functional change onto them (``make eco-metal``).
+
+Every cluster holds the same 15 cells, 1.40 um2 in all:
+
+.. list-table:: One cluster
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Master
+   * - Inverter, two drives
+     - 2 + 1
+     - INVx1, INVx4
+   * - Buffer, two drives
+     - 1 + 1
+     - BUFx2, BUFx4
+   * - NAND2, NOR2
+     - 2 each
+     - NAND2xp5, NOR2xp33
+   * - AOI21, OAI21
+     - 1 each
+     - AOI21xp5, OAI21xp5
+   * - XOR2
+     - 1
+     - XOR2xp5
+   * - Mux
+     - 1
+     - AO22x1, with a spare inverter on the select
+   * - Flip-flop
+     - 1
+     - SDFHx1
+   * - Tie
+     - 1
+     - TIELOx1
+
+The library has no two-input mux, so AO22 with an inverter stands in, as in
+the clock roots. The regions get clusters by size and by risk:
+
+.. list-table:: Clusters by region
+   :header-rows: 1
+
+   * - Region
+     - Clusters
+     - Reason
+   * - Event input and buffer control
+     - 8
+     - small control, next to the west pins
+   * - Match stage
+     - 40
+     - the most control and the critical paths of batch closing
+   * - Hazard unit, each lane
+     - 8
+     - the known risks of forwarding and close holds, so the most for its 46
+       registers
+   * - Rest of each lane
+     - 30
+     - large datapath with the job sequencing
+   * - Solver
+     - 25
+     - large, mostly arithmetic
+   * - Track manager
+     - 10
+     - slot choice and command priority
+   * - Update output
+     - 8
+     - word FIFO and handshake at the east pins
+   * - AHB slave and configuration crossing
+     - 10
+     - register map and status fields, both clock domains
+   * - TAP and memory BIST
+     - 4
+     - small, fixed by IEEE 1149.1 and the BIST algorithm
+
+The 181 clusters hold 2,715 cells and 253 um2, 1.47% of release 1.1's cell
+area, which leaves the cell area inside its 17,600 um2 goal. Within a region
+the clusters are centred on groups of the region's registers (Lloyd's
+iterations over their places after global placement), so each stands among
+the logic that a fix there would touch. The cost in leakage and clock power is
+given in the IR and power results of the release.
+
+- Every input of a cluster is tied to the cluster's own TIELOx1, and every
+  output is open. A gate tied low does not toggle in any mode, so it adds no
+  activity to the shift IR run.
+- Each spare flop is clocked from the ungated root of the shift group that
+  most registers around it use (G0, G1, G2 or the hclk root), so an ECO that
+  uses it needs no clock wire and its clock is balanced with the rest. The
+  tree builder takes it as a sink like any register, so skew, the stagger
+  between groups and the clock check count it. The AHB region keeps at least
+  two flops on each of its two roots.
+- The spare flops stand in the scan chains, stitched by location with the
+  other flops. The equal cuts keep the chains within one cell of each other,
+  and a flop that an ECO puts into use is already shifted and tested. Its D
+  input is tied low, so after the first clock edge of a reset it holds 0,
+  and its QN feeds only the next scan input, which is read in shift alone.
+- The spares are FIRM from the moment they are placed, and the gates, ties
+  and tie nets are ``dont_touch``. Legalization, the clock tree, timing and
+  hold repair and the ECO stage after routing place other cells around them
+  and never move, remove or resize them, and fill goes only into free sites.
+  The flops are not ``dont_touch``, because the tree builder stops on such a
+  sink; the hand-off check holds their master and place.
+- The table of every spare (``handoff/spares.tsv``: name, master, region,
+  place, orientation and clock group) is written from the final layout and
+  handed to the ECO team. ``make handoff-check`` fails on a spare that is
+  missing, moved, resized or on another clock group.
+
+A metal-only ECO changes V1 and M2 to M6 with the vias between them, and
+holds everything else: the cell layers with M1, V6, the M7 signal bands and
+M7 straps, and the M8 and M9 grid with V7 and V8. No cell is added, removed,
+resized or moved, so the base masks stay as they are. The ECO stage routes
+only the nets whose pins change, on M2 to M6, and stops if such a net had
+wiring on a held layer, if global routing overflows, on a router violation
+or on negative slack in any mode.
