@@ -1,13 +1,6 @@
 # SYNTHESIS
-SYNTH_THREADS ?= 4
-synthesis_inputs = tools/synth.tcl tools/tools.mk
-synthesis_version := $(shell gatesyn --version 2>/dev/null)
-
-# $(1) is the output folder.
-define synthesize
-gatesyn --version > $(1)/version.txt
-gatesyn tools/synth.tcl $(1) $(LANES) $(SYNTH_THREADS) > $(1)/synth.log 2>&1
-endef
+# Kept apart, because the netlist is made again when their content changes.
+include tools/synthesis.mk
 
 # EQUIVALENCE
 # The checker refuses links and inputs in its working folder, so it runs in the real folder with
@@ -63,17 +56,10 @@ tools-check:
 	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
-# CLOCK TREE
-# The tree builder's own skew bound and its rebalancing command, after the macro clock buffers
-# are in place. The tree is built of buffers alone, so the macros' own buffers can be fed from
-# any of its nets without counting inversions. Clock nets get no wide rule, which repair after
-# the tree can stop on (ODB-0445).
-# A skew bound of 0 leaves no skew on purpose. With -max_skew 50 the builder spent skew on data
-# paths, and after routing core_clk spread over 61 ps at SS; with 0 it spread over 56 ps.
-# An RVT-only tree was slower and spread over 69 to 80 ps.
-export CTS_ARGS = -max_skew 0 -no_inverters -apply_ndr none
-export CLOCK_BALANCE_TCL = $(CURDIR)/tools/clock_balance.tcl
-layout_tool_inputs = tools/tools.mk tools/clock_balance.tcl
+# LAYOUT SETTINGS
+# Kept apart, because the layout starts over when their content changes.
+include tools/layout.mk
 
 # NETLIST SIMULATIONS
 -include tools/netlist_sim.mk
+-include tools/eco_bench.mk
