@@ -70,7 +70,7 @@ own-checks: final
 
 # Full sign-off of the routed block, then the own checks. It runs outside CI.
 SIGNOFF_FLAGS ?=
-signoff: final power-sources chain-order
+signoff: final power-sources chain-order spare-table
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/kinneret_eft.toml --out build/signoff-full
 	$(MAKE) own-checks
 	$(MAKE) -k $(REPORT_CHECKS) $(addsuffix -selftest,$(REPORT_CHECKS))

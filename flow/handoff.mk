@@ -16,7 +16,7 @@ HANDOFF_CORNERS = ss ff tt
 HANDOFF_MODES   = func shift mbist
 HANDOFF_MODELS  = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/kinneret_eft_func_$(corner).lib)
 HANDOFF_SDCS    = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_OUT)/kinneret_eft_$(mode).sdc)
-HANDOFF_VIEWS   = $(addprefix $(HANDOFF_OUT)/,kinneret_eft.gds kinneret_eft.lef kinneret_eft.v kinneret_eft.spef) \
+HANDOFF_VIEWS   = $(addprefix $(HANDOFF_OUT)/,kinneret_eft.gds kinneret_eft.lef kinneret_eft.v kinneret_eft.spef kinneret_eft_spares.tsv) \
 	$(HANDOFF_MODELS) $(HANDOFF_SDCS) $(HANDOFF_OUT)/README.rst
 
 .PHONY: handoff handoff-views handoff-check handoff-figures handoff-check-selftest
@@ -38,6 +38,11 @@ $(HANDOFF_OUT)/kinneret_eft.v: $(HANDOFF_NETLIST)
 	cp $< $@
 
 $(HANDOFF_OUT)/kinneret_eft.spef: $(HANDOFF_SPEF)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The committed spare table, which handoff-check holds to the routed block.
+$(HANDOFF_OUT)/kinneret_eft_spares.tsv: handoff/spares.tsv
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -116,6 +121,12 @@ from the final database and its SPEF, so none is edited by hand.
      - Constraints of mode shift.
    * - kinneret_eft_mbist.sdc
      - Constraints of mode mbist.
+   * - kinneret_eft_spares.tsv
+     - Every spare cell of the block, with its master, region, place and
+       orientation (lower left, um) and, for a flop, its clock group. The
+       gates and ties are FIRM and dont_touch, the flops FIRM. Each cluster
+       ties every input to its own TIELOx1, and the outputs are open but the
+       flops' QN, which the scan chains use.
 
 Each model was written in a session with its corner alone. The models carry
 no board driver and no clock uncertainty. Their port checks include the 5%
@@ -165,7 +176,43 @@ $(HANDOFF_WORK)/read_%.tsv: $(HANDOFF_OUT)/kinneret_eft_%.sdc $(HANDOFF_OUT)/kin
 
 handoff-figures: $(HANDOFF_FIGURES)
 
-handoff-check: handoff
+# SPARE CELLS
+# The table of every spare, written from the final database. The committed copy is the ECO team's
+# view, and the check holds the routed block to it. In the base layout every spare must be free.
+SPARE_TABLE_COMMITTED ?= handoff/spares.tsv
+SPARE_TABLE_BUILT     ?= $(abspath $(FLOW_BUILD))/spares.tsv
+SPARE_TABLE_RUN        = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/spare_table.tcl NUM_CORES=1 SPARE_ALL_FREE=1
+
+.PHONY: spare-table
+spare-table: final
+	@mkdir -p $(HANDOFF_WORK)
+	@$(SPARE_TABLE_RUN) RUN_LOG_NAME_STEM=spare_table SPARE_DB=$(HANDOFF_DB) SPARE_TABLE=$(SPARE_TABLE_BUILT) \
+	  > $(HANDOFF_WORK)/spare_table.log 2>&1 || { grep '^FAIL' $(HANDOFF_WORK)/spare_table.log; tail -n 3 $(HANDOFF_WORK)/spare_table.log; exit 1; }
+	@grep '^Spare table' $(HANDOFF_WORK)/spare_table.log
+
+HANDOFF_CHECK_ARGUMENTS += --spares $(SPARE_TABLE_COMMITTED) $(SPARE_TABLE_BUILT)
+
+# REACH OF THE SPARES
+# Every register of a region must have a spare of each kind within the limit, so that a patch
+# there routes short on M2 to M6. The bad case keeps only the solver's spares in the table.
+SPARE_REACH_LIMIT ?= 25
+
+.PHONY: spare-reach spare-reach-selftest
+spare-reach: spare-table
+	python3 scripts/spare_reach.py $(FLOW_BUILD)/final.def $(SPARE_TABLE_COMMITTED) --limit $(SPARE_REACH_LIMIT) \
+	  --out $(HANDOFF_WORK)/spare_reach.tsv
+
+spare-reach-selftest: spare-table
+	@mkdir -p $(HANDOFF_WORK)
+	grep -v '^spare_[a-rt-z]\|^spare_s[a-np-z]' $(SPARE_TABLE_COMMITTED) > $(HANDOFF_WORK)/spares_solver_only.tsv
+	@if python3 scripts/spare_reach.py $(FLOW_BUILD)/final.def $(HANDOFF_WORK)/spares_solver_only.tsv \
+	    --limit $(SPARE_REACH_LIMIT) > $(HANDOFF_WORK)/spare_reach_selftest.log; then \
+	  echo "spare-reach-selftest: the check passed a die with spares in the solver alone"; exit 1; fi
+	@grep '^FAIL spare_reach .*evbuf' $(HANDOFF_WORK)/spare_reach_selftest.log || \
+	  { echo "spare-reach-selftest: the far event buffer not reported"; exit 1; }
+	@echo "spare-reach-selftest: the bad case fails as it must"
+
+handoff-check: handoff spare-table
 	@$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-figures
 	python3 scripts/check_handoff.py $(HANDOFF_CHECK_ARGUMENTS)
 
@@ -190,7 +237,28 @@ handoff-check-selftest: handoff
 	@grep '^FAIL model_ss_checks' $(HANDOFF_WORK)/selftest_corner.log && grep '^FAIL model_ss_delays' $(HANDOFF_WORK)/selftest_corner.log || \
 	  { echo "handoff-check-selftest: the wrong corner not reported"; cat $(HANDOFF_WORK)/selftest_corner.log; exit 1; }
 	@$(MAKE) --no-print-directory abstract-selftest
+	@$(MAKE) --no-print-directory spares-selftest
 	@echo "handoff-check-selftest: the bad cases fail as they must"
+
+# One bad case moves one spare by a site and removes another from a copy of the final database.
+# The check must name both.
+SPARES_WORK = $(HANDOFF_WORK)/spares-selftest
+
+.PHONY: spares-selftest
+spares-selftest: spare-table
+	@mkdir -p $(SPARES_WORK)
+	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/spare_moved.tcl RUN_LOG_NAME_STEM=spare_case NUM_CORES=1 \
+	  CASE_INPUT=$(HANDOFF_DB) CASE_OUTPUT=$(SPARES_WORK)/moved.odb > $(SPARES_WORK)/case.log 2>&1 || \
+	  { tail -n 5 $(SPARES_WORK)/case.log; exit 1; }
+	@$(SPARE_TABLE_RUN) RUN_LOG_NAME_STEM=spare_table_selftest SPARE_DB=$(SPARES_WORK)/moved.odb \
+	  SPARE_TABLE=$(SPARES_WORK)/spares.tsv > $(SPARES_WORK)/table.log 2>&1 || { tail -n 5 $(SPARES_WORK)/table.log; exit 1; }
+	@if python3 scripts/check_handoff.py --spares $(SPARE_TABLE_COMMITTED) $(SPARES_WORK)/spares.tsv \
+	    > $(SPARES_WORK)/check.log 2>&1; then \
+	  echo "spares-selftest: the check passed a moved and a missing spare"; exit 1; fi
+	@grep '^FAIL spares_moved 1 \[.spare_match_0_nand2a' $(SPARES_WORK)/check.log && \
+	  grep '^FAIL spares_missing .* 1 missing \[.spare_hazard0_0_xor2' $(SPARES_WORK)/check.log || \
+	  { echo "spares-selftest: the moved or missing spare not reported"; cat $(SPARES_WORK)/check.log; exit 1; }
+	@echo "spares-selftest: the bad case fails as it must"
 
 # RELEASED ABSTRACT TABLE
 # Written from release 1.0's abstract, which is kept outside the repository, so this target is not

@@ -464,8 +464,54 @@ def check_released(lef_path, table_path, changes_path):
            f"difference {stale[:3]}")
 
 
+# SPARE CELLS
+# The committed table is the ECO team's view. Every spare must stand in the routed block as listed:
+# same master, place, orientation and clock group, and nothing more or less.
+def read_spares(path):
+    spares = {}
+    with open(path) as file:
+        lines = [line.rstrip("\n") for line in file if line.strip() and not line.startswith("#")]
+    header = lines[0].split("\t")
+    if header != ["name", "master", "region", "x_um", "y_um", "orient", "clock"]:
+        raise ValueError(f"unexpected header {header}")
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) != len(header):
+            raise ValueError(f"malformed row {line!r}")
+        spares[fields[0]] = dict(zip(header, fields))
+    return spares
+
+
+def check_spares(committed_path, built_path):
+    try:
+        committed = read_spares(committed_path)
+        built = read_spares(built_path)
+    except (OSError, ValueError, IndexError) as error:
+        result(False, "spares_table", f"unreadable: {error}")
+        return
+    missing = sorted(set(committed) - set(built))
+    extra = sorted(set(built) - set(committed))
+    faults = {"master": [], "place": [], "clock": []}
+    for name in sorted(set(committed) & set(built)):
+        old, new = committed[name], built[name]
+        if old["master"] != new["master"]:
+            faults["master"].append(f"{name} {old['master']} -> {new['master']}")
+        if (old["x_um"], old["y_um"], old["orient"]) != (new["x_um"], new["y_um"], new["orient"]):
+            faults["place"].append(f"{name} ({old['x_um']}, {old['y_um']}) {old['orient']} -> "
+                                   f"({new['x_um']}, {new['y_um']}) {new['orient']}")
+        if old["clock"] != new["clock"]:
+            faults["clock"].append(f"{name} {old['clock']} -> {new['clock']}")
+    result(bool(committed) and not missing, "spares_missing",
+           f"{len(committed)} listed in {committed_path}, {len(missing)} missing {missing[:3]}")
+    result(not extra, "spares_unlisted", f"{len(extra)} spares in the layout not listed {extra[:3]}")
+    result(not faults["master"], "spares_resized", f"{len(faults['master'])} {faults['master'][:3]}")
+    result(not faults["place"], "spares_moved", f"{len(faults['place'])} {faults['place'][:3]}")
+    result(not faults["clock"], "spares_clock", f"{len(faults['clock'])} {faults['clock'][:3]}")
+
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_path")
+parser.add_argument("--spares", nargs=2, metavar=("COMMITTED", "BUILT"))
 parser.add_argument("--lef")
 parser.add_argument("--model", nargs=3, action="append", default=[], metavar=("CORNER", "LIB", "FLAT"))
 parser.add_argument("--released", nargs=3, metavar=("LEF", "TABLE", "CHANGES"))
@@ -480,6 +526,8 @@ for corner, lib_path, flat_path in arguments.model:
     check_model(corner, lib_path, flat_path)
 for mode, sdc_path, log_path, result_path, committed_path in arguments.sdc:
     check_sdc(mode, sdc_path, log_path, result_path, committed_path)
+if arguments.spares:
+    check_spares(*arguments.spares)
 
 failed = results.count(False)
 if not results:
