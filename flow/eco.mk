@@ -33,8 +33,8 @@ ECO_SETTINGS = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_M
 
 $(ECO_DIR)/inputs.sha256: gds
 	@mkdir -p $(ECO_DIR)
-	@{ echo $(ECO_SETTINGS); sha256sum $(ECO_INPUT_FILES) $(ECO_SOURCES) | sed 's| .*/| |'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "ECO inputs changed"; fi
+	@{ echo $(ECO_SETTINGS); sha256sum $(ECO_INPUT_FILES) $(ECO_SOURCES) | sed 's| .*/| |'; } > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "ECO inputs changed"; fi
 
 # SESSIONS
 # Each runs in the layout tool at a pinned thread count. $(1) is the pass, $(2) the mode, $(3) the

@@ -37,15 +37,17 @@ ORFS_KEEP_SYNTH = -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sd
 # INPUTS
 # A run starts over only when the content of the netlist, the constraints or a flow file
 # changes. The flow then reads copies, so a touched but unchanged file redoes nothing. The SDC
-# is sourced from its own folder because it sources its neighbours.
+# is sourced from its own folder because it sources its neighbours. Each call writes its own
+# stamp, because two make calls side by side once read each other's half-written one and
+# started over.
 .PHONY: flow-inputs
 flow-inputs:
 	@test -f $(FLOW_NETLIST) || { echo "missing netlist $(FLOW_NETLIST)"; exit 1; }
 	@test -f $(FLOW_SDC) || { echo "missing SDC $(FLOW_SDC)"; exit 1; }
 	@mkdir -p $(FLOW_BUILD)
-	@sha256sum $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SDC_ALL) $(FLOW_SOURCES) handoff/abstract_release_1.0.tsv $(layout_tool_inputs) | sed 's| .*/| |' > $(FLOW_BUILD)/inputs.sha256.new
-	@if cmp -s $(FLOW_BUILD)/inputs.sha256.new $(FLOW_BUILD)/inputs.sha256; then \
-	  rm $(FLOW_BUILD)/inputs.sha256.new; \
+	@sha256sum $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SDC_ALL) $(FLOW_SOURCES) handoff/abstract_release_1.0.tsv $(layout_tool_inputs) | sed 's| .*/| |' > $(FLOW_BUILD)/inputs.sha256.$$$$; \
+	if cmp -s $(FLOW_BUILD)/inputs.sha256.$$$$ $(FLOW_BUILD)/inputs.sha256; then \
+	  rm $(FLOW_BUILD)/inputs.sha256.$$$$; \
 	else \
 	  echo "flow inputs changed, starting over in $(FLOW_BUILD)"; \
 	  rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(FLOW_HOOKS); \
@@ -53,7 +55,7 @@ flow-inputs:
 	  cp $(FLOW_SOURCES) $(FLOW_HOOKS)/; \
 	  cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v; \
 	  echo "source $(abspath $(FLOW_SDC))" > $(FLOW_RESULTS)/1_2_yosys.sdc; \
-	  mv $(FLOW_BUILD)/inputs.sha256.new $(FLOW_BUILD)/inputs.sha256; \
+	  mv $(FLOW_BUILD)/inputs.sha256.$$$$ $(FLOW_BUILD)/inputs.sha256; \
 	fi
 
 # FLOORPLAN
