@@ -74,13 +74,15 @@ $(ECO_MAP_DIR)/screen.log: $(ECO_MAP_INPUTS)
 
 # BAD CASES
 # A spare table without the flops of one region that the patch needs must stop the extraction on
-# that region. An edit whose first two endpoints trade their nets must fail the screen at both.
+# that region. A base DEF in which the tie net of a used cluster has an M7 wire must stop the
+# assignment on that net. An edit whose first two endpoints trade their nets must fail the screen
+# at both.
 ECO_MAP_SELFTEST_DIR    = $(ECO_METAL_DIR)/map-selftest
 ECO_MAP_SELFTEST_REGION ?= hazard0
 
 eco-map-selftest: $(ECO_MAP_DIR)/screen.log
 	rm -rf $(ECO_MAP_SELFTEST_DIR)
-	mkdir -p $(ECO_MAP_SELFTEST_DIR)/flops $(ECO_MAP_SELFTEST_DIR)/swapped
+	mkdir -p $(ECO_MAP_SELFTEST_DIR)/flops $(ECO_MAP_SELFTEST_DIR)/held $(ECO_MAP_SELFTEST_DIR)/swapped
 	awk -F'\t' '!($$3 == "$(ECO_MAP_SELFTEST_REGION)" && $$2 ~ /^SDFH/)' $(ECO_SPARES) \
 	  > $(ECO_MAP_SELFTEST_DIR)/flops/spares.tsv
 	@if $(ECO_MAP_SCRIPT) extract $(ECO_MAP_BASE) --spares $(ECO_MAP_SELFTEST_DIR)/flops/spares.tsv \
@@ -88,6 +90,18 @@ eco-map-selftest: $(ECO_MAP_DIR)/screen.log
 	  echo "eco-map-selftest: the extraction passed without spare flops in $(ECO_MAP_SELFTEST_REGION)"; exit 1; fi
 	@grep '^FAIL no free spare flop .* in region $(ECO_MAP_SELFTEST_REGION) ' $(ECO_MAP_SELFTEST_DIR)/flops.log || \
 	  { echo "eco-map-selftest: the missing flops were not reported"; tail -n 5 $(ECO_MAP_SELFTEST_DIR)/flops.log; exit 1; }
+	grep -m 1 '^spare_.*_tie$$' $(ECO_MAP_DIR)/touched_nets.txt > $(ECO_MAP_SELFTEST_DIR)/held/net.txt
+	awk -v net="$$(cat $(ECO_MAP_SELFTEST_DIR)/held/net.txt)" '/^NETS / { nets = 1 } nets && $$1 == "-" && $$2 == net { \
+	  print "    - " net; print "      + ROUTED M7 ( 0 0 ) ( 1000 0 )"; sub(/^ *- [^ ]+/, "") } { print }' \
+	  $(ECO_BASE_DEF) > $(ECO_MAP_SELFTEST_DIR)/held/base.def
+	cp $(ECO_MAP_DIR)/patch.json $(ECO_MAP_DIR)/patch_mapped.v $(ECO_MAP_SELFTEST_DIR)/held/
+	@if $(ECO_MAP_SCRIPT) assign $(ECO_MAP_COMMON) --base-v $(ECO_BASE_V) --base-def $(ECO_MAP_SELFTEST_DIR)/held/base.def \
+	    --spares $(ECO_SPARES) --out $(ECO_MAP_SELFTEST_DIR)/held --mapped $(ECO_MAP_SELFTEST_DIR)/held/patch_mapped.v \
+	    > $(ECO_MAP_SELFTEST_DIR)/held.log 2>&1; then \
+	  echo "eco-map-selftest: the assignment passed a touched net with an M7 wire"; exit 1; fi
+	@grep -q "^  $$(cat $(ECO_MAP_SELFTEST_DIR)/held/net.txt): M7$$" $(ECO_MAP_SELFTEST_DIR)/held/report.txt || \
+	  { echo "eco-map-selftest: the M7 wire was not reported"; tail -n 5 $(ECO_MAP_SELFTEST_DIR)/held.log; exit 1; }
+	@test ! -e $(ECO_MAP_SELFTEST_DIR)/held/edit.tcl || { echo "eco-map-selftest: an edit was written"; exit 1; }
 	awk '{ line[NR] = $$0 } /^# ENDPOINTS/ { found = 1 } \
 	  found && /^eco_(move|port) / && count < 2 { row[++count] = NR; net[count] = $$NF } \
 	  END { if (count < 2 || net[1] == net[2]) exit 1; \
@@ -101,5 +115,5 @@ eco-map-selftest: $(ECO_MAP_DIR)/screen.log
 	  echo "eco-map-selftest: the screen passed an edit with two endpoints swapped"; exit 1; fi
 	@test "$$(grep -c '^FAIL [a-z]* .*: differs' $(ECO_MAP_SELFTEST_DIR)/swapped.log)" -ge 2 || \
 	  { echo "eco-map-selftest: the swapped endpoints were not both reported"; tail -n 5 $(ECO_MAP_SELFTEST_DIR)/swapped.log; exit 1; }
-	@grep '^FAIL' $(ECO_MAP_SELFTEST_DIR)/flops.log $(ECO_MAP_SELFTEST_DIR)/swapped.log
+	@grep '^FAIL' $(ECO_MAP_SELFTEST_DIR)/flops.log $(ECO_MAP_SELFTEST_DIR)/held.log $(ECO_MAP_SELFTEST_DIR)/swapped.log
 	@echo "eco-map-selftest: the bad cases fail as they must"

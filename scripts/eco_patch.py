@@ -436,6 +436,18 @@ class Extraction:
             return {"kind": "constant", "value": 1 if self.patched_sim.values[net] else 0}
         return None
 
+    def unheld(self, cut, anchor):
+        """A net of the same or the opposite value for a cut whose own net has held-layer wiring."""
+        if cut["kind"] in ("constant", "state") or not self.held_wiring(cut["net"]):
+            return cut
+        value = self.base_sim.values[cut["net"]]
+        for flip, signature in ((False, value), (True, ~value & self.mask)):
+            candidates = [net for net in self.index.get(signature, []) if not self.held_wiring(net)]
+            if candidates:
+                return {**cut, "kind": "signature", "net": self.choose(candidates, anchor),
+                        "inverted": cut["inverted"] != flip}
+        return cut
+
     def walk(self, start, anchor, index):
         pending = [start]
         visited = set()
@@ -470,7 +482,7 @@ class Extraction:
                             cut = {"kind": "signature", "net": self.choose(candidates, anchor), "inverted": inverted}
                             break
             if cut is not None:
-                self.cuts[net] = cut
+                self.cuts[net] = self.unheld(cut, anchor)
                 self.reached[net].add(index)
                 continue
             instance = self.patched.driver[net][0]
