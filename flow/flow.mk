@@ -167,9 +167,29 @@ route: cts
 	$(ORFS) $(ORFS_KEEP_SYNTH) route
 
 # GDS
+# The stock merge rule lists a phony check among its prerequisites, so every call merged the cell
+# GDS into the layout again (about 20 s) and wrote a new time into it. The final report comes
+# first, and the merge then runs only when the content of that rule's real prerequisites differs
+# from the stamp of the last merge. make -n runs none of the stamp lines, so it leaves the stamp as
+# it was.
+FLOW_LOGS    = $(abspath $(FLOW_BUILD))/logs/asap7/kinneret_eft/base
+FLOW_OBJECTS = $(abspath $(FLOW_BUILD))/objects/asap7/kinneret_eft/base
+GDS_STAMP    = $(abspath $(FLOW_BUILD))/gds.sha256
+GDS_SUBMAKE := $(MAKE)
+GDS_MERGE_INPUTS = $(FLOW_RESULTS)/6_final.def $(FLOW_OBJECTS)/klayout.lyt \
+	$$($(GDS_SUBMAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_HOOKS)/config.mk \
+	  WORK_HOME=$(abspath $(FLOW_BUILD)) FLOW_VARIANT=base print-GDSOAS_FILES print-WRAPPED_GDSOAS print-SEAL_GDSOAS \
+	  | cut -d: -f2-)
+
 .PHONY: gds
 gds: route
-	$(ORFS) $(ORFS_KEEP_SYNTH) finish
+	$(ORFS) $(ORFS_KEEP_SYNTH) $(FLOW_LOGS)/6_report.log $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.sdc \
+	  $(FLOW_OBJECTS)/klayout.lyt
+	@sha256sum $(GDS_MERGE_INPUTS) | sed 's| .*/| |' > $(GDS_STAMP).new
+	@cmp -s $(GDS_STAMP).new $(GDS_STAMP) && test -s $(FLOW_RESULTS)/6_final.gds || rm -f $(GDS_STAMP)
+	@if test -f $(GDS_STAMP); then echo "gds: merge inputs unchanged, 6_final.gds kept"; \
+	  else $(ORFS) $(ORFS_KEEP_SYNTH) finish; fi
+	@mv $(GDS_STAMP).new $(GDS_STAMP)
 
 # FINAL LAYOUT
 # The final DEF and GDS are the ECO stage's outputs. Each is replaced only when its content
