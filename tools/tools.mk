@@ -31,13 +31,14 @@ endef
 # The routed netlist drives scan_out from the stitched chains, where the RTL ties it low, so the
 # port is left out of a reference written for it and out of a copy of the netlist. The hints are
 # those of synthesis. The reference is written at the RTL's default LANES. $(1) is the check's
-# folder, $(2) the netlist and $(3) the synthesis folder.
+# folder, $(2) the netlist, $(3) the synthesis folder and $(4) the RTL folder (default rtl).
 define check_routed_equivalence
 rm -rf $(1)
 mkdir -p $(1)/in
 gatesyn ref --top kinneret_eft --ignore-assertions --remove-port scan_out \
   $(foreach lib,$(equivalence_libraries),--lib $(lib)) -o $(1)/in/reference.v --findings $(1)/reference.findings \
-  rtl/eft_pkg.sv $(filter-out rtl/eft_pkg.sv,$(sort $(wildcard rtl/*.sv))) > $(1)/reference.log 2>&1
+  $(or $(4),rtl)/eft_pkg.sv $(filter-out $(or $(4),rtl)/eft_pkg.sv,$(sort $(wildcard $(or $(4),rtl)/*.sv))) \
+  > $(1)/reference.log 2>&1
 python3 scripts/remove_output.py scan_out $(2) $(1)/in/kinneret_eft.v
 cp -r $(3)/hints $(1)/in/stages
 sed "s#@LIBERTY@#$(equivalence_list)#" tools/equiv.yaml > $(1)/job.yaml
@@ -63,3 +64,4 @@ include tools/layout.mk
 # NETLIST SIMULATIONS
 -include tools/netlist_sim.mk
 -include tools/eco_bench.mk
+-include tools/eco_patch.mk
