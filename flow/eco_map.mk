@@ -45,9 +45,10 @@ $(1) > $(2) 2>&1 || { cat $(2); exit 1; }
 @cat $(2)
 endef
 
-# $(1) is the edit script and $(2) the netlist it writes.
+# The session has a work folder of its own beside the netlist it writes, so that nothing goes into
+# the base's build. $(1) is the edit script and $(2) the netlist.
 define eco_map_session
-$(ORFS) run NUM_CORES=$(ECO_MAP_THREADS) RUN_SCRIPT=$(CURDIR)/flow/eco_map_screen.tcl RUN_LOG_NAME_STEM=eco_map_screen \
+$(ORFS) WORK_HOME=$(abspath $(dir $(2)))/flow FLOW_VARIANT=eco-map run NUM_CORES=$(ECO_MAP_THREADS) RUN_SCRIPT=$(CURDIR)/flow/eco_map_screen.tcl RUN_LOG_NAME_STEM=eco_map_screen \
   ECO_MAP_DB=$(abspath $(ECO_BASE_DB)) ECO_MAP_EDIT=$(abspath $(1)) ECO_MAP_EDITED_V=$(abspath $(2)) \
   > $(basename $(2))_session.log 2>&1 || { tail -n 20 $(basename $(2))_session.log; exit 1; }
 endef
