@@ -1,0 +1,143 @@
+Close hold status
+=================
+
+The change adds a sticky status bit, HOLD, at STATUS (0x028) bit 25. It is
+set in any core clock cycle in which the hazard unit of a lane holds batch
+closes and is cleared by the core functional reset. The specification's text
+is part of ``rtl.patch`` (section "Configuration and status registers").
+
+Each lane's hazard unit keeps one register, set when its close hold is
+asserted (``close_go`` low) and cleared by the lane's registered reset. The
+lanes' bits are ORed into the core-side status snapshot of the AHB slave and
+cross to hclk like the other snapshot fields.
+
+.. list-table:: New registers
+   :header-rows: 1
+
+   * - Register
+     - Unit
+     - Clock
+   * - ``g_lane[0].u_lane.u_hazard.close_held``
+     - hazard unit, lane 0
+     - G0
+   * - ``g_lane[1].u_lane.u_hazard.close_held``
+     - hazard unit, lane 1
+     - G1
+   * - ``u_ahb.snap_bus[46]``
+     - AHB slave, core side
+     - G0
+   * - ``u_ahb.snap_fields[14]``
+     - AHB slave, hclk side
+     - H
+   * - ``u_ahb.status_hold``
+     - AHB slave, hclk side
+     - H
+
+Why it exists
+-------------
+
+The change is not released. We use it to qualify the metal-only ECO stage on
+a change shaped like a real fix: it needs spare flops in both hazard regions
+and in the AHB region, on three clock groups, and spare gates of several
+kinds, and its result is seen at the AHB port, where a testbench can check
+it.
+
+Test cases
+----------
+
+The release cases compare STATUS under the model's mask of defined fields,
+which held bit 25 as a reserved bit that reads 0. HOLD is set in six of the
+twelve release runs, so with the release cases those runs fail on bit 25
+alone (31 reads, no other difference). The model cannot say when HOLD rises,
+because it keeps no pipeline timing. ``model.patch`` therefore takes bit 25
+out of the model's STATUS mask (``0x011FFF7F``) and carries the cases that
+``model/gen_cases.py`` writes with it, in which only the 53 STATUS mask words
+change. The release cases in ``tests/cases`` stay as they are. HOLD itself is
+checked by the change's own testbench (``bench.patch``).
+
+Applying it
+-----------
+
+The release RTL in ``rtl/`` stays as it is. ``make eco-patch-src`` copies
+``rtl/``, ``tb/``, ``tests/``, ``doc/``, ``model/`` and ``design.json`` into
+``build/eco-close_hold/src`` and applies ``rtl.patch`` with ``patch -p1``
+and no fuzz, then every other patch of this folder in name order. The
+design description of the copy points into it, with the testbench named in
+``bench.json``. ``ECO_NAME`` selects another folder.
+
+.. list-table:: Targets
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``eco-patch-src``
+     - the patched copy and its ``design.json``
+   * - ``eco-patch-synth``
+     - the patched RTL synthesized with the base's script, constraints and
+       settings (``synth/kinneret_eft.v``)
+   * - ``eco-patch-equiv``
+     - that netlist proved equal to the patched RTL
+   * - ``eco-patch-equiv-routed``
+     - the routed ECO netlist (``ECO_ROUTED_V``, default ``route/eco.v``)
+       proved equal to the patched RTL, as for the base layout
+   * - ``eco-patch-release-bench``
+     - the release testbench on the patched RTL, with the copy's cases
+       (``+case_dir``)
+   * - ``*-selftest``
+     - each equivalence check on a netlist with STATUS bits 24 and 25
+       traded, which must fail on ``hrdata[25]``
+
+The copy and the synthesis are redone only when the content of their inputs
+changes.
+
+What it must show
+-----------------
+
+- The patched RTL passes every run of the release testbench with the
+  copy's cases, in the same number of cycles as the release RTL, so the
+  rest of the block behaves as before.
+- The change's own testbench passes on the patched RTL, the synthesized
+  netlist and the routed ECO netlist.
+- The patched synthesis has exactly the five registers above more than the
+  base, and against the release netlist only ``hrdata[25]`` differs.
+- The routed ECO netlist is equal to the patched RTL.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Patched
+   * - Synthesized cells (ICGx1 among them)
+     - 92,228 (412)
+     - 92,242 (412)
+   * - Registers
+     - 24,750
+     - 24,755, the five above
+   * - Equivalence of the synthesized netlist with its RTL
+     - proved
+     - proved (``eco-patch-equiv``)
+   * - Release testbench, 12 runs
+     - 12 pass
+     - 12 pass with the copy's cases, cycle counts equal; 6 fail on bit 25
+       with the release cases
+   * - Change's own testbench (``hold``, ``hold_reset``)
+     - not run here
+     - 2 pass on the RTL
+
+The whole patched synthesis is mapped anew, so its gates differ from the
+base's throughout. Only its registers are compared with the base here.
+
+Against the patched RTL, the release synthesis differs on ``hrdata[25]``
+alone, every other output and macro pin being proved equal, and the five new
+registers have no partner in it. The checker leaves ``hrdata[25]`` undecided
+there (exit 2 after about 14 minutes) rather than showing a trace, so the
+bad case of both equivalence targets is the patched netlist with STATUS bits
+24 and 25 traded, which fails in under three minutes.
+
+The routed ECO netlist has not been checked yet. ``eco-patch-equiv-routed``
+and its bad case were run with the patched synthesized netlist in its place
+(equivalent, and not equivalent on ``hrdata[24]`` and ``hrdata[25]``).
