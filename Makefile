@@ -10,6 +10,11 @@ include tools/tools.mk
 -include flow/ir.mk
 -include flow/paths.mk
 -include flow/test_pins.mk
+-include flow/skew.mk
+-include flow/drc.mk
+-include flow/eco_patch.mk
+-include flow/eco_map.mk
+-include flow/eco_metal.mk
 
 .PHONY: synth equiv equiv-routed own-checks early bench function model-test scan-proof scan-proof-selftest signoff ci FORCE
 .DELETE_ON_ERROR:

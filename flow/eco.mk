@@ -24,11 +24,11 @@ ECO_HOLD_CELLS_MAX ?= 4
 
 # INPUTS
 # The stage runs again only when the content of its inputs or its settings changes. The GDS is
-# left out, because the stock flow streams it again on every call and stamps the time in it.
+# left out, because streaming stamps the time in it.
 ECO_INPUT_FILES = $(ECO_INPUT_DB) $(addprefix $(ECO_INPUT),.spef .def .v) $(ECO_INPUT_DRC)
-ECO_SOURCES = flow/eco.mk flow/eco_time.tcl flow/eco_repair.tcl flow/eco_route.tcl \
+ECO_SOURCES = flow/eco.mk flow/eco_time.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/clock_trim.tcl scripts/clock_roots.tcl \
 	$(addprefix $(ECO_SDC_DIR)/,common.sdc $(addsuffix .sdc,$(ECO_MODES))) $(ECO_EDIT_TCL)
-ECO_SETTINGS = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+ECO_SETTINGS = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_TRIM_SWAPS=$(ECO_TRIM_SWAPS) \
 	ECO_SETUP_GUARD=$(ECO_SETUP_GUARD) ECO_HOLD_CELL=$(ECO_HOLD_CELL) ECO_HOLD_CELLS_MAX=$(ECO_HOLD_CELLS_MAX)
 
 $(ECO_DIR)/inputs.sha256: gds
@@ -84,8 +84,26 @@ $(ORFS) FLOW_VARIANT=$(ECO_GDS_VARIANT) do-gds > $(ECO_DIR)/gds.log 2>&1 || { ta
 cp $(abspath $(FLOW_BUILD))/results/asap7/kinneret_eft/$(ECO_GDS_VARIANT)/6_final.gds $(FINAL_GDS)
 endef
 
+# CLOCK TRIM
+# The routed tree spreads about 10 ps wider than the placement estimate that the tree builder
+# balanced (skew at each step, make skew-steps). Leaf buffers at the ends of the spread change
+# flavour on the extracted layout, judged at SS, before anything is timed.
+ECO_TRIM_SWAPS ?= 40
+ECO_TRIMMED     = $(ECO_DIR)/trim/trimmed
+
+define eco_trim
+$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/clock_trim.tcl RUN_LOG_NAME_STEM=eco_clock_trim CORNERS=slow \
+  TRIM_DB=$(ECO_INPUT).odb TRIM_SPEF=$(ECO_INPUT).spef TRIM_SDC=$(abspath $(FLOW_SDC)) TRIM_SWAPS=$(ECO_TRIM_SWAPS) \
+  TRIM_CLOCK_ROOTS=$(CURDIR)/scripts/clock_roots.tcl TRIM_OUTPUT=$(ECO_TRIMMED) \
+  > $(ECO_DIR)/trim/trim.log 2>&1 || { tail -n 20 $(ECO_DIR)/trim/trim.log; exit 1; }
+cp $(ECO_INPUT).spef $(ECO_TRIMMED).spef
+cp $(ECO_INPUT_DRC) $(ECO_TRIMMED)_drc.rpt
+@grep '^Clock trim' $(ECO_DIR)/trim/trim.log | tee -a $(ECO_DIR)/eco.log.new
+
+endef
+
 # An edit, when there is one, is routed and extracted before it is timed.
-ECO_TIMED = $(if $(ECO_EDIT_TCL),$(ECO_DIR)/edit/routed,$(ECO_INPUT))
+ECO_TIMED = $(if $(ECO_EDIT_TCL),$(ECO_DIR)/edit/routed,$(ECO_TRIMMED))
 
 # STAGE
 .PHONY: eco eco-repair eco-edit eco-copy eco-gds
@@ -93,12 +111,13 @@ eco: $(ECO_DIR)/eco.log
 
 $(ECO_DIR)/eco.log: $(ECO_DIR)/inputs.sha256
 	@test -z "$(ECO_EDIT_TCL)" || test -f "$(ECO_EDIT_TCL)" || { echo "eco: missing edit script $(ECO_EDIT_TCL)"; exit 1; }
-	rm -rf $(ECO_DIR)/before $(ECO_DIR)/after $(ECO_DIR)/edit $(ECO_DIR)/repair $(ECO_DIR)/7_* $(ECO_DIR)/*.log \
-	  $(ECO_DIR)/eco.log.new
-	@mkdir -p $(ECO_DIR)/before $(ECO_DIR)/after $(ECO_DIR)/edit $(ECO_DIR)/repair
+	rm -rf $(ECO_DIR)/before $(ECO_DIR)/after $(ECO_DIR)/edit $(ECO_DIR)/repair $(ECO_DIR)/trim $(ECO_DIR)/7_* \
+	  $(ECO_DIR)/*.log $(ECO_DIR)/eco.log.new
+	@mkdir -p $(ECO_DIR)/before $(ECO_DIR)/after $(ECO_DIR)/edit $(ECO_DIR)/repair $(ECO_DIR)/trim
 	@date +%s > $(ECO_DIR)/start
 	@echo "ECO input $(ECO_INPUT_DB)$(if $(ECO_EDIT_TCL), with $(ECO_EDIT_TCL))" | tee $(ECO_DIR)/eco.log.new
-	$(if $(ECO_EDIT_TCL),$(call eco_repair,$(ECO_DIR)/edit/edit,$(ECO_INPUT),$(ECO_INPUT)))
+	$(eco_trim)
+	$(if $(ECO_EDIT_TCL),$(call eco_repair,$(ECO_DIR)/edit/edit,$(ECO_TRIMMED),$(ECO_TRIMMED)))
 	$(if $(ECO_EDIT_TCL),$(call eco_route,$(ECO_DIR)/edit/edit,$(ECO_DIR)/edit/routed))
 	$(foreach mode,$(ECO_MODES),$(foreach corner,fast slow,$(call eco_time,before,$(mode),$(corner),$(ECO_TIMED))))
 	$(MAKE) --no-print-directory $$(if cat $(ECO_DIR)/before/*.tsv | grep -q '^\(hold\|setup\)\s'; then echo eco-repair; \
@@ -131,9 +150,9 @@ eco-edit:
 	@echo "ECO the edit alone: no endpoint under the margins" | tee -a $(ECO_DIR)/eco.log.new
 
 eco-copy:
-	for suffix in .odb .def .v .spef .gds; do cp $(ECO_INPUT)$$suffix $(ECO_DIR)/7_eco$$suffix || exit 1; done
-	cp $(ECO_INPUT_DRC) $(FINAL_DRC_REPORT)
-	@echo "ECO no change: no endpoint under the margins, outputs copied from $(notdir $(ECO_INPUT))" \
+	for suffix in .odb .def .v .spef _drc.rpt; do cp $(ECO_TRIMMED)$$suffix $(ECO_DIR)/7_eco$$suffix || exit 1; done
+	$(eco_gds)
+	@echo "ECO no repair: no endpoint under the margins, outputs of the clock trim" \
 	  | tee -a $(ECO_DIR)/eco.log.new
 
 eco-gds:
