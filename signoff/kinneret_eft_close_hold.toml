@@ -1,0 +1,37 @@
+include = ["signoff/kinneret_eft.limits.toml", "signoff/power_sources.toml", "signoff/kinneret_eft.common.toml"]
+name = "kinneret_eft_close_hold"
+design = "build/eco-close_hold/src/design.json"
+
+# The qualification change of the metal-only ECO stage on the base layout. Its design description
+# is written by make eco-patch-src from the patched copy, and its bench is the change's own.
+[files]
+synth = "build/eco-close_hold/synth/kinneret_eft.v"
+def = "build/eco-close_hold/route/eco.def"
+gds = "build/eco-close_hold/route/eco.gds"
+
+[frozen]
+start = "build/flow/final.def"
+keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["M1", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "a metal-only change: only V1 and M2 to M6 with their vias may change"
+
+# The release's own bench, on the patched RTL, for coverage and mutants. Its cases come from the
+# patched model, whose STATUS mask takes in bit 25.
+[[extra_bench]]
+top = "eft_tb"
+files = ["tb/eft_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=workload +case_dir=build/eco-close_hold/src/tests/cases",
+  "+test=stream +case_dir=build/eco-close_hold/src/tests/cases",
+  "+test=hazard_random +case_dir=build/eco-close_hold/src/tests/cases",
+  "+test=stall +case_dir=build/eco-close_hold/src/tests/cases",
+  "+test=retire +case_dir=build/eco-close_hold/src/tests/cases",
+  "+test=slots +case_dir=build/eco-close_hold/src/tests/cases",
+  "+test=ahb +case_dir=build/eco-close_hold/src/tests/cases",
+  "+test=resets +case_dir=build/eco-close_hold/src/tests/cases",
+  "+test=mbist +case_dir=build/eco-close_hold/src/tests/cases",
+  "+test=mbist_fault +mbist_fault=g_lane[1].u_lane.g_bank[1].u_bank.u_macro +mbist_fail_bit=5 +case_dir=build/eco-close_hold/src/tests/cases",
+  "+test=mbist_fault +mbist_fault=u_solver.g_record[2].u_record.u_macro +mbist_fail_bit=12 +case_dir=build/eco-close_hold/src/tests/cases",
+  "+test=mbist_fault +mbist_fault=u_solver.g_record[2].u_record.u_macro +mbist_stuck=1 +mbist_fail_bit=12 +case_dir=build/eco-close_hold/src/tests/cases"
+]
