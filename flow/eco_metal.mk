@@ -15,6 +15,8 @@ ECO_METAL_MAP     = $(abspath $(ECO_METAL_DIR))/map
 ECO_METAL_ROUTE   = $(abspath $(ECO_METAL_DIR))/route
 ECO_METAL_EDIT    = $(ECO_METAL_MAP)/edit.tcl
 ECO_METAL_TOUCHED = $(ECO_METAL_MAP)/touched_nets.txt
+# The mapping step's screen is the last file it writes, after the edit and the net list.
+ECO_METAL_MAPPED ?= $(if $(ECO_MAP_DIR),$(ECO_MAP_DIR)/screen.log)
 ECO_METAL_PYTHON ?= $(or $(PYTHON_EXE),python3)
 ECO_METAL_LYT     = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 
@@ -47,8 +49,8 @@ endef
 # EDIT
 # The edit may change connections alone. Touched nets with wiring on a held layer in the base are
 # refused here, since routing them again would change that layer.
-$(ECO_METAL_ROUTE)/edited.odb: $(ECO_METAL_EDIT) $(ECO_METAL_TOUCHED) $(ECO_BASE_DB) $(ECO_BASE_DEF) \
-    flow/eco_metal_edit.tcl scripts/eco_def_check.py
+$(ECO_METAL_ROUTE)/edited.odb: $(ECO_METAL_MAPPED) $(ECO_METAL_EDIT) $(ECO_METAL_TOUCHED) $(ECO_BASE_DB) \
+    $(ECO_BASE_DEF) flow/eco_metal_edit.tcl scripts/eco_def_check.py
 	@test -s $(ECO_METAL_TOUCHED) || { echo "eco-metal-route: no touched nets in $(ECO_METAL_TOUCHED)"; exit 1; }
 	@mkdir -p $(@D)
 	@date +%s.%N > $(@D)/edit.start
@@ -156,3 +158,71 @@ $(ECO_METAL_ROUTE)/eco_route.log: $(ECO_METAL_ROUTE)/mask.log $(ECO_METAL_ROUTE)
 	  cat $(foreach step,$(ECO_METAL_STEPS),$(@D)/$(step).wall); } > $@.new
 	@mv $@.new $@
 	@cat $@
+
+# STAGE BAD CASES
+# A synthetic edit on the base must pass the whole stage: about 20 short nets routed again, one of
+# them moved onto a new net, and the inputs of one two-input NAND swapped. Each bad case must stop
+# it: a moved cell, a touched net with M7 wiring, a touched net left open, another net changed,
+# and negative slack. Router violations and global-route overflow are not provoked.
+ECO_METAL_SELFTEST_DIR ?= build/eco-metal-selftest
+ECO_METAL_SELFTEST      = $(abspath $(ECO_METAL_SELFTEST_DIR))
+
+.PHONY: eco-metal-route-selftest
+eco-metal-route-selftest:
+	@rm -rf $(ECO_METAL_SELFTEST)
+	@mkdir -p $(addprefix $(ECO_METAL_SELFTEST)/,good/map moved/map held/map sdc faults)
+	$(ORFS) WORK_HOME=$(ECO_METAL_SELFTEST)/flow NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/tests/cases/eco_metal_synthetic.tcl \
+	  RUN_LOG_NAME_STEM=synthetic CASE_INPUT=$(abspath $(ECO_BASE_DB)) CASE_OUTPUT=$(ECO_METAL_SELFTEST)/good/map \
+	  > $(ECO_METAL_SELFTEST)/synthetic.log 2>&1 || { tail -n 20 $(ECO_METAL_SELFTEST)/synthetic.log; exit 1; }
+	@$(MAKE) --no-print-directory eco-metal-route ECO_METAL_DIR=$(ECO_METAL_SELFTEST)/good ECO_METAL_MAPPED= \
+	  > $(ECO_METAL_SELFTEST)/good.log 2>&1 || { tail -n 30 $(ECO_METAL_SELFTEST)/good.log; \
+	  echo "eco-metal-route-selftest: the synthetic edit did not pass the stage"; exit 1; }
+	@grep '^ECO \(nets rerouted\|layers changed\|mask [0-9]\|router\)' $(ECO_METAL_SELFTEST)/good/route/eco_route.log
+	cat $(ECO_METAL_SELFTEST)/good/map/edit.tcl tests/cases/eco_moved_cell.tcl > $(ECO_METAL_SELFTEST)/moved/map/edit.tcl
+	cp $(ECO_METAL_SELFTEST)/good/map/touched_nets.txt $(ECO_METAL_SELFTEST)/moved/map/
+	@if $(MAKE) --no-print-directory ECO_METAL_DIR=$(ECO_METAL_SELFTEST)/moved ECO_METAL_MAPPED= $(ECO_METAL_SELFTEST)/moved/route/edited.odb \
+	    > $(ECO_METAL_SELFTEST)/moved.log 2>&1; then \
+	  echo "eco-metal-route-selftest: the stage passed a moved cell"; exit 1; fi
+	@grep '^FAIL eco_cells 1 cells moved' $(ECO_METAL_SELFTEST)/moved.log
+	cp $(ECO_METAL_SELFTEST)/good/map/edit.tcl $(ECO_METAL_SELFTEST)/held/map/
+	cp $(ECO_METAL_SELFTEST)/good/map/touched_nets_held.txt $(ECO_METAL_SELFTEST)/held/map/touched_nets.txt
+	@if $(MAKE) --no-print-directory ECO_METAL_DIR=$(ECO_METAL_SELFTEST)/held ECO_METAL_MAPPED= $(ECO_METAL_SELFTEST)/held/route/edited.odb \
+	    > $(ECO_METAL_SELFTEST)/held.log 2>&1; then \
+	  echo "eco-metal-route-selftest: the stage passed a touched net with M7 wiring"; exit 1; fi
+	@grep '^INFO touched net with held wiring: .*M7' $(ECO_METAL_SELFTEST)/held.log
+	python3 tests/cases/eco_def_faults.py $(ECO_METAL_SELFTEST)/good/route/eco.def $(ECO_METAL_SELFTEST)/good/map/touched_nets.txt \
+	  $(ECO_METAL_SELFTEST)/faults/open.def $(ECO_METAL_SELFTEST)/faults/other.def
+	@for fault in open other; do \
+	  if python3 scripts/eco_def_check.py nets $(ECO_BASE_DEF) $(ECO_METAL_SELFTEST)/faults/$$fault.def \
+	      --touched $(ECO_METAL_SELFTEST)/good/map/touched_nets.txt --lefs $(ECO_METAL_SELFTEST)/good/route/edited_lefs.txt \
+	      > $(ECO_METAL_SELFTEST)/faults/$$fault.log; then \
+	    echo "eco-metal-route-selftest: the net check passed the $$fault case"; exit 1; fi; \
+	done
+	@grep -h '^FAIL eco_nets 1 touched nets open' $(ECO_METAL_SELFTEST)/faults/open.log
+	@grep -h '^FAIL eco_nets 1 nets outside the touched list' $(ECO_METAL_SELFTEST)/faults/other.log
+	printf 'source $(abspath $(dir $(FLOW_SDC)))/func.sdc\nset_clock_uncertainty -setup 100 [get_clocks core_clk]\n' \
+	  > $(ECO_METAL_SELFTEST)/sdc/func.sdc
+	@if $(MAKE) --no-print-directory ECO_METAL_DIR=$(ECO_METAL_SELFTEST)/good ECO_METAL_MAPPED= ECO_METAL_SDC_DIR=$(ECO_METAL_SELFTEST)/sdc \
+	    ECO_METAL_TIMING_DIR=$(ECO_METAL_SELFTEST)/good/route/timing-bad $(ECO_METAL_SELFTEST)/good/route/timing-bad/func_slow.log \
+	    > $(ECO_METAL_SELFTEST)/slack.log 2>&1; then \
+	  echo "eco-metal-route-selftest: the stage passed negative setup slack"; exit 1; fi
+	@grep '^eco-metal-route: negative slack in func at slow' $(ECO_METAL_SELFTEST)/slack.log
+	@echo "eco-metal-route-selftest: the synthetic edit passes and the bad cases fail as they must"
+
+# MASK BAD CASES
+# One box added on M7 and one inverter moved by a site in copies of the ECO's GDS: the comparison
+# must fail on both and name the held layers.
+.PHONY: eco-mask-selftest
+eco-mask-selftest: $(ECO_METAL_ROUTE)/eco.gds
+	@mkdir -p $(ECO_METAL_ROUTE)/mask-selftest
+	$(ECO_METAL_PYTHON) tests/cases/mask_faults.py $< $(ECO_METAL_ROUTE)/mask-selftest/box.gds box 70 0
+	$(ECO_METAL_PYTHON) tests/cases/mask_faults.py $< $(ECO_METAL_ROUTE)/mask-selftest/move.gds move
+	@for fault in box move; do \
+	  if $(ECO_METAL_PYTHON) scripts/mask_compare.py $(ECO_BASE_GDS) $(ECO_METAL_ROUTE)/mask-selftest/$$fault.gds \
+	      --tech $(ECO_METAL_LYT) --allowed "$(ECO_METAL_LAYERS)" > $(ECO_METAL_ROUTE)/mask-selftest/$$fault.log; then \
+	    echo "eco-mask-selftest: the comparison passed the $$fault case"; exit 1; fi; \
+	done
+	@grep '^FAIL held layer changed: M7 ' $(ECO_METAL_ROUTE)/mask-selftest/box.log
+	@grep '^FAIL held layer changed: M1 ' $(ECO_METAL_ROUTE)/mask-selftest/move.log
+	@grep -h '^FAIL mask_compare' $(ECO_METAL_ROUTE)/mask-selftest/box.log $(ECO_METAL_ROUTE)/mask-selftest/move.log
+	@echo "eco-mask-selftest: the bad cases fail as they must"

@@ -28,9 +28,24 @@ def cell_signature(cell, layout):
         shapes = sorted(str(shape) for shape in cell.shapes(index).each())
         if shapes:
             parts.append((str(layout.get_info(index)), tuple(shapes)))
-    children = sorted(f"{layout.cell(inst.cell_index).name} {inst.cplx_trans} {inst.na} {inst.nb} {inst.a} {inst.b}"
-                      for inst in cell.each_inst())
+    children = sorted(instance_key(inst, layout) for inst in cell.each_inst())
     return tuple(parts), tuple(children)
+
+
+# A cell whose shapes are written differently, as a path for a box say, is compared by geometry.
+def same_geometry(base_cell, base, eco_cell, eco):
+    infos = {(info.layer, info.datatype): info for layout in (base, eco)
+             for info in (layout.get_info(index) for index in layout.layer_indexes())}
+    for info in infos.values():
+        base_region = db.Region(base_cell.begin_shapes_rec(base.layer(info)))
+        eco_region = db.Region(eco_cell.begin_shapes_rec(eco.layer(info)))
+        if not (base_region ^ eco_region).is_empty():
+            return False
+        base_texts = sorted(str(text) for text in db.Texts(base_cell.begin_shapes_rec(base.layer(info))).each())
+        eco_texts = sorted(str(text) for text in db.Texts(eco_cell.begin_shapes_rec(eco.layer(info))).each())
+        if base_texts != eco_texts:
+            return False
+    return True
 
 
 def instance_key(inst, layout):
@@ -88,7 +103,8 @@ def main():
         for name in set(base_cells) | set(eco_cells):
             if name not in base_cells or name not in eco_cells:
                 dirty.add(name)
-            elif cell_signature(base_cells[name], base) != cell_signature(eco_cells[name], eco):
+            elif cell_signature(base_cells[name], base) != cell_signature(eco_cells[name], eco) and \
+                    not same_geometry(base_cells[name], base, eco_cells[name], eco):
                 dirty.add(name)
         for name in sorted(dirty)[:10]:
             print(f"INFO cell differs: {name}")
