@@ -171,10 +171,11 @@ route: cts
 # GDS into the layout again (about 20 s) and wrote a new time into it. The final report comes
 # first, and the merge then runs only when the content of that rule's real prerequisites differs
 # from the stamp of the last merge. make -n runs none of the stamp lines, so it leaves the stamp as
-# it was.
+# it was. Each make call writes its new stamp under its own process number, for calls side by side.
 FLOW_LOGS    = $(abspath $(FLOW_BUILD))/logs/asap7/kinneret_eft/base
 FLOW_OBJECTS = $(abspath $(FLOW_BUILD))/objects/asap7/kinneret_eft/base
 GDS_STAMP    = $(abspath $(FLOW_BUILD))/gds.sha256
+GDS_STAMP_NEW := $(GDS_STAMP).$(shell echo $$PPID)
 GDS_SUBMAKE := $(MAKE)
 GDS_MERGE_INPUTS = $(FLOW_RESULTS)/6_final.def $(FLOW_OBJECTS)/klayout.lyt \
 	$$($(GDS_SUBMAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_HOOKS)/config.mk \
@@ -185,11 +186,11 @@ GDS_MERGE_INPUTS = $(FLOW_RESULTS)/6_final.def $(FLOW_OBJECTS)/klayout.lyt \
 gds: route
 	$(ORFS) $(ORFS_KEEP_SYNTH) $(FLOW_LOGS)/6_report.log $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.sdc \
 	  $(FLOW_OBJECTS)/klayout.lyt
-	@sha256sum $(GDS_MERGE_INPUTS) | sed 's| .*/| |' > $(GDS_STAMP).new
-	@cmp -s $(GDS_STAMP).new $(GDS_STAMP) && test -s $(FLOW_RESULTS)/6_final.gds || rm -f $(GDS_STAMP)
+	@sha256sum $(GDS_MERGE_INPUTS) | sed 's| .*/| |' > $(GDS_STAMP_NEW)
+	@cmp -s $(GDS_STAMP_NEW) $(GDS_STAMP) && test -s $(FLOW_RESULTS)/6_final.gds || rm -f $(GDS_STAMP)
 	@if test -f $(GDS_STAMP); then echo "gds: merge inputs unchanged, 6_final.gds kept"; \
 	  else $(ORFS) $(ORFS_KEEP_SYNTH) finish; fi
-	@mv $(GDS_STAMP).new $(GDS_STAMP)
+	@mv $(GDS_STAMP_NEW) $(GDS_STAMP)
 
 # FINAL LAYOUT
 # The final DEF and GDS are the ECO stage's outputs. Each is replaced only when its content
