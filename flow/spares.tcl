@@ -26,7 +26,7 @@ set spare_regions {
 # spare inverter on the select stands in.
 set spare_kinds {
   flop   SDFHx1_ASAP7_75t_R
-  tie    TIELOx1_ASAP7_75t_R
+  tielo  TIELOx1_ASAP7_75t_R
   inv1a  INVx1_ASAP7_75t_R
   inv1b  INVx1_ASAP7_75t_R
   inv4   INVx4_ASAP7_75t_R
@@ -223,7 +223,8 @@ proc free_spot {x y width} {
 }
 
 # PLACE AND CONNECT
-# Spares are FIRM from here on, so no later legalization, repair or ECO moves them. Gates and
+# The tie cell is named apart from its net, because netlist readers refuse a cell and a net of
+# one name. Spares are FIRM from here on, so no later legalization, repair or ECO moves them. Gates and
 # ties are dont_touch. Flops stay free of it, because the tree builder stops on a dont_touch
 # sink, and take their cluster's ungated group root so that an ECO needs no clock wire.
 set scan_enable [$block findNet scan_en]
@@ -305,7 +306,7 @@ foreach {region prefixes count} $spare_regions {
       incr x [$master getWidth]
       incr created
       switch $kind {
-        tie {
+        tielo {
           [$inst findITerm L] connect $tie_net
           $inst setDoNotTouch 1
         }

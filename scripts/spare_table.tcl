@@ -52,7 +52,7 @@ foreach inst [$block getInsts] {
     set pin [[$iterm getMTerm] getName]
     set net [$iterm getNet]
     set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
-    if {$kind eq "tie" || $pin in {CLK SE SI}} {
+    if {$kind eq "tielo" || $pin in {CLK SE SI}} {
       continue
     }
     if {[$iterm isInputSignal] && $net_name ne $tie} {
