@@ -6,8 +6,6 @@ ECO_NAME         ?= close_hold
 ECO_METAL_DIR    ?= build/eco-$(ECO_NAME)
 ECO_BASE_DB      ?= $(FLOW_BUILD)/eco/7_eco.odb
 ECO_BASE_DEF     ?= $(FLOW_BUILD)/final.def
-ECO_BASE_V       ?= $(FLOW_BUILD)/eco/7_eco.v
-ECO_BASE_SPEF    ?= $(FLOW_BUILD)/eco/7_eco.spef
 ECO_BASE_GDS     ?= $(FLOW_BUILD)/final.gds
 ECO_METAL_LAYERS ?= V1 M2 V2 M3 V3 M4 V4 M5 V5 M6
 
