@@ -65,7 +65,7 @@ function:
 
 # OWN CHECKS
 # What the sign-off command does not measure, each with a bad case that must fail.
-OWN_CHECKS = check-clocks figures shift-ir chain-flush mbist-netlist reset-four-state capture-timing handoff-check test-pin-settle
+OWN_CHECKS = check-clocks figures shift-ir chain-flush mbist-netlist reset-four-state capture-timing handoff-check test-pin-settle spare-reach
 OWN_SELFTESTS = $(addsuffix -selftest,$(OWN_CHECKS)) eco-selftest
 # Read from the full sign-off run's reports once it has passed.
 REPORT_CHECKS = worst-paths ir-maps
@@ -114,5 +114,5 @@ ci: tools-check model-test scan-proof scan-proof-selftest function equiv check-f
     early route-check route-check-selftest m7-bands m7-bands-selftest equiv-routed chain-order chain-order-selftest \
     check-clocks check-clocks-selftest chain-flush chain-flush-selftest mbist-netlist mbist-netlist-selftest \
     reset-four-state reset-four-state-selftest capture-timing capture-timing-selftest handoff-check handoff-check-selftest \
-    test-pin-settle test-pin-settle-selftest
+    test-pin-settle test-pin-settle-selftest spare-reach spare-reach-selftest
 	@echo "ci: all checks passed"
