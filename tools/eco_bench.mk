@@ -41,24 +41,22 @@ ECO_BENCH_OPTIONS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -
   --top-module $(ECO_BENCH_TOP) -o bench --output-split-cfuncs 1000 -j $(ECO_BENCH_THREADS) \
   -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
-# The build takes a copy of the netlist with two edits. The spare tie cells carry the name of
-# their own output net, which Verilator refuses, so they are renamed. A netlist written with its
-# physical cells (decaps, fillers, taps) has them without connections and without a Liberty
-# function, so every instance without a connection is dropped.
-ECO_BENCH_RENAME = s/^( *TIELO[A-Za-z0-9_]* +)(spare_[A-Za-z0-9_]+_tie)( +\()/\1\2_cell\3/
-ECO_BENCH_DROP   = /^ *[A-Za-z0-9_]+ +[^ ]+ *\( *\);$$/d
+# A netlist written with its physical cells (decaps, fillers, taps) has them without connections
+# and without a Liberty function, so the build takes a copy without any instance that has no
+# connection.
+ECO_BENCH_DROP = /^ *[A-Za-z0-9_]+ +[^ ]+ *\( *\);$$/d
 
 # $(1) is the build folder and $(2) the netlist.
 define eco_bench_build
 @test -f $(2) || { echo "FAIL $@: missing netlist $(2)"; exit 1; }
 @mkdir -p $(1)
-@{ echo '$(ECO_BENCH_OPTIONS) $(ECO_BENCH_RENAME) $(ECO_BENCH_DROP)'; cat $(2) $(ECO_BENCH_SOURCE) $(ECO_BENCH_CELLS) $(ECO_BENCH_MACROS) | sha256sum; } \
+@{ echo '$(ECO_BENCH_OPTIONS) $(ECO_BENCH_DROP)'; cat $(2) $(ECO_BENCH_SOURCE) $(ECO_BENCH_CELLS) $(ECO_BENCH_MACROS) | sha256sum; } \
   > $(1)/inputs.sha256.new
 @if cmp -s $(1)/inputs.sha256.new $(1)/inputs.sha256 && test -x $(1)/obj/bench; then \
   rm $(1)/inputs.sha256.new; echo "$@: bench on $(2) is up to date"; \
 else \
   rm -rf $(1)/obj $(1)/inputs.sha256; echo "$@: building the bench on $(2)"; \
-  sed -E -e '$(ECO_BENCH_RENAME)' -e '$(ECO_BENCH_DROP)' $(2) > $(1)/netlist.v && \
+  sed -E '$(ECO_BENCH_DROP)' $(2) > $(1)/netlist.v && \
   verilator $(ECO_BENCH_OPTIONS) --Mdir $(1)/obj $(ECO_BENCH_CELLS) $(ECO_BENCH_MACROS) $(1)/netlist.v \
     $(ECO_BENCH_SOURCE) > $(1)/build.log 2>&1 || { tail -n 20 $(1)/build.log; echo "FAIL $@: bench build on $(2)"; exit 1; }; \
   rm $(1)/netlist.v; mv $(1)/inputs.sha256.new $(1)/inputs.sha256; \
