@@ -30,11 +30,17 @@ ECO_SCREEN_PATTERNS   ?= 8192
 ECO_SCREEN_SEED       ?= 2
 ECO_MAP_IGNORED_PORTS  = scan_out\[[0-9]+\]
 
+# WIRE ESTIMATE
+# The assignment estimates the load of each net with the platform's signal wire capacitance.
+ECO_MAP_RC       ?= $(FLOW_HOME)/platforms/asap7/setRC.tcl
+ECO_MAP_WIRE_CAP := $(shell sed -n 's/^set_wire_rc -signal .*-capacitance \([0-9.Ee+-]*\).*/\1/p' $(ECO_MAP_RC) 2>/dev/null)
+
 ECO_MAP_SCRIPT = python3 scripts/eco_patch.py
 ECO_MAP_COMMON = --liberty $(equivalence_libraries) --patched-v $(ECO_PATCHED_V) \
 	--ignore-port '$(ECO_MAP_IGNORED_PORTS)'
 ECO_MAP_BASE   = $(ECO_MAP_COMMON) --base-v $(ECO_BASE_V) --base-def $(ECO_BASE_DEF) \
 	--patterns $(ECO_MAP_PATTERNS) --seed $(ECO_MAP_SEED)
+ECO_MAP_DRIVE  = --wire-capacitance $(or $(ECO_MAP_WIRE_CAP),missing)
 ECO_MAP_INPUTS = $(ECO_BASE_DB) $(ECO_BASE_DEF) $(ECO_BASE_V) $(ECO_SPARES) $(ECO_PATCHED_V) \
 	scripts/eco_patch.py scripts/eco_netlist.py flow/eco_map.mk flow/eco_map_screen.tcl tools/eco_map.mk \
 	tools/eco_map.tcl
@@ -64,7 +70,7 @@ $(ECO_MAP_DIR)/screen.log: $(ECO_MAP_INPUTS)
 	$(call eco_map_step,$(ECO_MAP_SCRIPT) extract $(ECO_MAP_BASE) --spares $(ECO_SPARES) --out $(ECO_MAP_DIR),$(ECO_MAP_DIR)/extract.log)
 	$(call map_to_spares,$(ECO_MAP_DIR),$(ECO_SPARE_MASTERS))
 	$(call eco_map_step,$(ECO_MAP_SCRIPT) assign $(ECO_MAP_BASE) --spares $(ECO_SPARES) --out $(ECO_MAP_DIR) \
-	  --mapped $(ECO_MAP_DIR)/patch_mapped.v --name $(ECO_NAME),$(ECO_MAP_DIR)/assign.log)
+	  --mapped $(ECO_MAP_DIR)/patch_mapped.v --name $(ECO_NAME) $(ECO_MAP_DRIVE),$(ECO_MAP_DIR)/assign.log)
 	$(call eco_map_session,$(ECO_MAP_DIR)/edit.tcl,$(ECO_MAP_DIR)/edited.v)
 	$(call eco_map_step,$(ECO_MAP_SCRIPT) screen $(ECO_MAP_COMMON) --edited-v $(ECO_MAP_DIR)/edited.v \
 	  --spares-used $(ECO_MAP_DIR)/spares_used.tsv --patterns $(ECO_SCREEN_PATTERNS) --seed $(ECO_SCREEN_SEED),$@.new)
@@ -97,7 +103,7 @@ eco-map-selftest: $(ECO_MAP_DIR)/screen.log
 	  $(ECO_BASE_DEF) > $(ECO_MAP_SELFTEST_DIR)/held/base.def
 	cp $(ECO_MAP_DIR)/patch.json $(ECO_MAP_DIR)/patch_mapped.v $(ECO_MAP_SELFTEST_DIR)/held/
 	@if $(ECO_MAP_SCRIPT) assign $(ECO_MAP_COMMON) --base-v $(ECO_BASE_V) --base-def $(ECO_MAP_SELFTEST_DIR)/held/base.def \
-	    --spares $(ECO_SPARES) --out $(ECO_MAP_SELFTEST_DIR)/held --mapped $(ECO_MAP_SELFTEST_DIR)/held/patch_mapped.v \
+	    --spares $(ECO_SPARES) --out $(ECO_MAP_SELFTEST_DIR)/held --mapped $(ECO_MAP_SELFTEST_DIR)/held/patch_mapped.v $(ECO_MAP_DRIVE) \
 	    > $(ECO_MAP_SELFTEST_DIR)/held.log 2>&1; then \
 	  echo "eco-map-selftest: the assignment passed a touched net with an M7 wire"; exit 1; fi
 	@grep -q "^  $$(cat $(ECO_MAP_SELFTEST_DIR)/held/net.txt): M7$$" $(ECO_MAP_SELFTEST_DIR)/held/report.txt || \

@@ -21,6 +21,7 @@ class LibraryCell:
         self.clear = None
         self.preset = None
         self.clock_pins = set()
+        self.capacitance = {}
 
     def inputs(self):
         return [pin for pin, direction in self.directions.items() if direction == "input"]
@@ -104,6 +105,8 @@ def read_liberty(paths):
                     if len(stack) >= 2 and stack[-2][0] == "bus":
                         continue
                     cell.directions[group[1]] = value
+                elif key == "capacitance" and group[0] == "pin":
+                    cell.capacitance[group[1]] = float(value)
                 elif key == "function" and group[0] in ("pin", "bus"):
                     cell.functions[group[1]] = value
                 elif key == "state_function" and group[0] == "pin":

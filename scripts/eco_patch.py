@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import gzip
 import json
 import re
 import sys
@@ -28,6 +29,8 @@ REGIONS = {
 }
 
 FUNCTIONS = ["INV", "BUF", "NAND2", "NOR2", "AOI21", "OAI21", "XOR2", "AO22"]
+STRONG_DRIVE = 4
+BUFFER_REACH = 3.0  # um from a driver to the buffer beside it
 LARGEST_PATCH = 400
 
 
@@ -60,6 +63,104 @@ def distance(first, second):
 def centroid(points):
     points = list(points)
     return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+
+
+def tree_length(points):
+    """Length of a Manhattan spanning tree over the points, as an estimate of a net's wire."""
+    points = list(points)
+    if len(points) < 2:
+        return 0.0
+    reached = [points[0]]
+    rest = points[1:]
+    length = 0.0
+    while rest:
+        best = min(((distance(point, other), index) for index, point in enumerate(rest) for other in reached))
+        length += best[0]
+        reached.append(rest.pop(best[1]))
+    return length
+
+
+def strength(master):
+    """Drive strength from the master's name (xp33, xp5, x1, x4, x12f), 1 where it has none."""
+    match = re.search(r"x(p?)(\d+)", master or "")
+    if not match:
+        return 1.0
+    value = float(f"0.{match.group(2)}") if match.group(1) else float(match.group(2))
+    return value or 1.0
+
+
+def enclosing(region):
+    """The region, those of the units that contain it (the lane around its hazard unit) and those of
+    the same units in the other instances of a generate loop (the other lane)."""
+    def general(prefix):
+        return re.sub(r"\[\d+\]", "[]", prefix)
+
+    own = [general(prefix) for prefix in REGIONS[region]]
+    found = {region}
+    for other, prefixes in REGIONS.items():
+        if any(mine.startswith(general(prefix)) for mine in own for prefix in prefixes):
+            found.add(other)
+    return found
+
+
+# DELAY TABLES
+# Delay of a master's output against load, the worst of every arc and edge, read at one input
+# slew. Only what the buffer rule needs is parsed.
+TABLE_SLEW = 50.0
+TABLE = re.compile(r"(cell_rise|cell_fall)\s*\([^)]*\)\s*\{\s*index_1\s*\(\"([^\"]*)\"\);\s*"
+                   r"index_2\s*\(\"([^\"]*)\"\);\s*values\s*\(([^;]*)\);")
+
+
+def interpolate(axis, values, point):
+    if point <= axis[0]:
+        index = 0
+    elif point >= axis[-1]:
+        index = len(axis) - 2
+    else:
+        index = max(i for i in range(len(axis) - 1) if axis[i] <= point)
+    low, high = axis[index], axis[index + 1]
+    return values[index] + (values[index + 1] - values[index]) * (point - low) / (high - low)
+
+
+class DelayTables:
+    def __init__(self, paths):
+        self.paths = paths
+        self.found = {}
+
+    def text(self, master):
+        for path in self.paths:
+            opener = gzip.open if str(path).endswith(".gz") else open
+            with opener(path, "rt") as stream:
+                text = stream.read()
+            start = text.find(f"cell ({master})")
+            if start < 0:
+                continue
+            end = text.find("\n  cell (", start + 1)
+            return text[start:end if end > 0 else len(text)]
+        raise EcoFailure(f"no Liberty cell {master}")
+
+    def curve(self, master):
+        """Loads (fF) and delays (ps) of the master's slowest output arc."""
+        if master not in self.found:
+            tables = TABLE.findall(self.text(master))
+            if not tables:
+                raise EcoFailure(f"no delay table for {master}")
+            loads = [float(value) for value in tables[0][2].split(",")]
+            worst = [0.0] * len(loads)
+            for _, slews, table_loads, values in tables:
+                slews = [float(value) for value in slews.split(",")]
+                if [float(value) for value in table_loads.split(",")] != loads:
+                    continue
+                rows = [[float(value) for value in row.split(",")] for row in re.findall(r"\"([^\"]*)\"", values)]
+                for column in range(len(loads)):
+                    delay = interpolate(slews, [row[column] for row in rows], TABLE_SLEW)
+                    worst[column] = max(worst[column], delay)
+            self.found[master] = (loads, worst)
+        return self.found[master]
+
+    def delay(self, master, load):
+        loads, delays = self.curve(master)
+        return interpolate(loads, delays, load)
 
 
 def tcl_word(text):
@@ -658,6 +759,8 @@ class Assignment:
         self.spares = read_spares(args.spares)
         self.free = free_spares(self.spares, self.base)
         self.mapped = read_verilog(args.mapped)
+        self.tables = DelayTables(args.liberty)
+        self.limits = {}
         self.new_registers = self.patch["new_registers"]
         for key, entry in self.new_registers.items():
             if entry["spare"] not in self.free:
@@ -717,21 +820,12 @@ class Assignment:
                 continue
             driver[pins[output]] = name
             self.cells[name] = {"master": master, "function": function, "pins": pins, "output": output}
-
-        # BASE NETS
-        self.net_names = {}
-        for net, item in inputs.items():
-            self.net_names[net] = item["net"]
-        count = 0
-        for net in sorted(driver, key=lambda net: driver[net]):
-            count += 1
-            self.net_names[net] = f"eco_{count}"
         constants = {}
         for plan in self.patch["plans"]:
             net = resolve(plan["output"])
             if net in ("1'b0", "1'b1"):
                 constants.setdefault(net, []).append(plan)
-            elif net not in self.net_names:
+            elif net not in driver and net not in inputs:
                 raise EcoFailure(f"mapped output {plan['output']} for {plan['point']} has no driver")
             plan["net"] = net
 
@@ -749,63 +843,261 @@ class Assignment:
         self.endpoint_loads = endpoint_loads
         self.inputs = inputs
         self.used = {}
+        self.buffered = []
+        self.homes()
         self.place()
         self.refine()
+        for _ in range(3):
+            if not self.buffer():
+                break
+            self.refine()
+
+        # BASE NETS
+        self.net_names = {}
+        for net, item in inputs.items():
+            self.net_names[net] = item["net"]
+        count = 0
+        for net in sorted(self.driver, key=lambda net: self.driver[net]):
+            count += 1
+            self.net_names[net] = f"eco_{count}"
         self.constant_ends(constants)
 
-    def joined(self, name):
-        """Locations of the pins that a mapped cell connects to, as far as they are placed."""
+    # HOME REGIONS
+    # Each cell takes spares of the units that its endpoints belong to, so that a lane's logic
+    # stays in the lanes' clusters and leaves the spares of other units for their own changes. A
+    # port's logic belongs to the unit of most of the registers it reads. Either lane's clusters
+    # serve, because the two lanes are placed interleaved and one lane's clusters alone are too
+    # few beside its pipeline registers.
+
+    def cone(self, net):
+        cells = set()
+        read = []
+        pending = [net]
+        while pending:
+            net = pending.pop()
+            if net in self.inputs:
+                read.append(self.inputs[net])
+                continue
+            name = self.driver.get(net)
+            if name is None or name in cells:
+                continue
+            cells.add(name)
+            cell = self.cells[name]
+            pending += [other for pin, other in cell["pins"].items() if pin != cell["output"]]
+        return cells, read
+
+    def homes(self):
+        self.home = defaultdict(set)
+        for plan in self.patch["plans"]:
+            cells, read = self.cone(plan["net"])
+            kind, _, rest = plan["point"].partition(" ")
+            region = region_of(rest.split(" ")[0]) if kind == "register" else None
+            if region is None:
+                votes = Counter()
+                for item in read:
+                    source = self.base.driver.get(item["net"])
+                    if source and source[0] != "port" and self.base.kind(source[0]) in ("flop", "latch"):
+                        votes[region_of(source[0])] += 1
+                votes.pop(None, None)
+                region = votes.most_common(1)[0][0] if votes else None
+            home = enclosing(region) if region else set()
+            for name in cells:
+                self.home[name] |= home
+
+    # PLACEMENT
+
+    def net_driver(self, net):
+        """Location and master of a patch net's driver, or None while it is unplaced."""
+        if net in self.driver:
+            name = self.driver[net]
+            if name not in self.used:
+                return None
+            return self.used[name]["location"], self.spares[self.used[name]["spare"]]["master"]
+        if net in self.inputs:
+            base_net = self.inputs[net]["net"]
+            source = self.base.driver.get(base_net)
+            master = None if source is None or source[0] == "port" else self.base.netlist.instances[source[0]][0]
+            return self.net_location(base_net), master
+        return None
+
+    def net_loads(self, net):
+        """Placed loads of a patch net as (location, master, pin)."""
+        found = []
+        for name in self.loads.get(net, []):
+            if name in self.used:
+                spare = self.spares[self.used[name]["spare"]]
+                for pin, other in self.cells[name]["pins"].items():
+                    if other == net and pin != self.cells[name]["output"]:
+                        found.append((spare["location"], spare["master"], pin))
+        for plan in self.patch["plans"]:
+            if plan["net"] == net:
+                instance, pin = plan["endpoint"]
+                master = self.base.netlist.instances[instance][0] if instance in self.base.netlist.instances else None
+                found.append((self.endpoint_location(plan), master, pin.split("[")[0]))
+        return found
+
+    def connections(self, name):
+        """Locations of the placed pins that a cell joins."""
         cell = self.cells[name]
-        known = []
+        found = []
         for pin, net in cell["pins"].items():
             if pin == cell["output"]:
-                known += self.endpoint_loads.get(net, [])
-                known += [self.used[load]["location"] for load in self.loads.get(net, []) if load in self.used]
-            elif net in self.inputs:
-                known.append(self.net_location(self.inputs[net]["net"]))
-            elif net in self.driver and self.driver[net] in self.used:
-                known.append(self.used[self.driver[net]]["location"])
-        return known
+                found += [location for location, _, _ in self.net_loads(net)]
+                continue
+            source = self.net_driver(net)
+            if source is not None:
+                found.append(source[0])
+        return found
+
+    joined = connections
+
+    def cost(self, spare, known):
+        return sum(distance(spare["location"], location) for location in known)
+
+    def candidates(self, name):
+        """Free spares of the cell's kind, in its home regions where there are any. An inverter or
+        buffer of the patch takes an x4 spare only when no weaker one is free, since an x4 input
+        loads the net before it about three times as much and the x4 spares serve as buffers."""
+        cell = self.cells[name]
+        found = [spare for spare in self.free.values() if spare["function"] == cell["function"]]
+        if cell.get("strong"):
+            found = [spare for spare in found if strength(spare["master"]) >= STRONG_DRIVE]
+        else:
+            found = [spare for spare in found if strength(spare["master"]) < STRONG_DRIVE] or found
+        home = [spare for spare in found if spare["region"] in self.home.get(name, ())]
+        return home or found
 
     def place(self):
-        """Greedy assignment: the cell with most placed neighbours takes the nearest free spare of its kind."""
+        """Greedy assignment: the cell with most placed neighbours takes the free spare of its kind
+        that costs least."""
         unplaced = set(self.cells)
         while unplaced:
-            name, known = max(((name, self.joined(name)) for name in sorted(unplaced)),
+            name, known = max(((name, self.connections(name)) for name in sorted(unplaced)),
                               key=lambda item: len(item[1]))
-            cell = self.cells[name]
-            if not known:
-                known = [entry["location"] for entry in self.used.values()] or \
-                        [endpoint for ends in self.endpoint_loads.values() for endpoint in ends]
-            target = centroid(known)
-            candidates = [spare for spare in self.free.values() if spare["function"] == cell["function"]]
-            if not candidates:
-                raise EcoFailure(f"no free spare {cell['function']} for mapped cell {name}")
-            spare = min(candidates, key=lambda spare: (distance(spare["location"], target), spare["name"]))
-            del self.free[spare["name"]]
-            self.used[name] = {"spare": spare["name"], "location": tuple(spare["location"])}
+            self.take(name, known)
             unplaced.discard(name)
 
+    def take(self, name, known):
+        cell = self.cells[name]
+        candidates = self.candidates(name)
+        if not candidates:
+            raise EcoFailure(f"no free spare {cell['function']} for mapped cell {name}")
+        if cell.get("strong"):
+            # A buffer goes beside its driver, which is what it relieves.
+            near = self.net_driver(cell["pins"]["A"])[0]
+            spare = min(candidates, key=lambda spare: (distance(spare["location"], near), self.cost(spare, known),
+                                                       spare["name"]))
+        elif known:
+            spare = min(candidates, key=lambda spare: (self.cost(spare, known), spare["name"]))
+        else:
+            points = [entry["location"] for entry in self.used.values()] or \
+                     [endpoint for ends in self.endpoint_loads.values() for endpoint in ends]
+            target = centroid(points)
+            spare = min(candidates, key=lambda spare: (distance(spare["location"], target), spare["name"]))
+        del self.free[spare["name"]]
+        self.used[name] = {"spare": spare["name"], "location": tuple(spare["location"])}
+
     def refine(self, passes=6):
-        """Moves each cell to the free spare of its kind that shortens its connections most."""
+        """Moves each cell to the free spare of its kind that lowers its cost most."""
         for _ in range(passes):
             moved = 0
             for name in sorted(self.cells):
-                known = self.joined(name)
+                if name not in self.used or self.cells[name].get("strong"):
+                    continue
+                known = self.connections(name)
                 current = self.spares[self.used[name]["spare"]]
-                length = sum(distance(current["location"], point) for point in known)
-                candidates = [spare for spare in self.free.values() if spare["function"] == self.cells[name]["function"]]
+                candidates = self.candidates(name)
                 if not candidates:
                     continue
-                best = min(candidates, key=lambda spare: (sum(distance(spare["location"], point) for point in known),
-                                                          spare["name"]))
-                if sum(distance(best["location"], point) for point in known) < length - 0.01:
+                best = min(candidates, key=lambda spare: (self.cost(spare, known), spare["name"]))
+                if self.cost(best, known) < self.cost(current, known) - 0.01 or \
+                        (current["region"] not in self.home.get(name, ()) and best["region"] in self.home.get(name, ())):
                     del self.free[best["name"]]
                     self.free[current["name"]] = current
                     self.used[name] = {"spare": best["name"], "location": tuple(best["location"])}
                     moved += 1
             if not moved:
                 break
+
+    # BUFFERS
+    # A spare BUFx4 costs about 45 to 75 ps at the slow corner, which a weak spare gate gains back
+    # only on a long wire. A net whose driver is weaker than x4 takes a spare BUFx4 beside its
+    # driver where the patch loads it beyond the break-even load of that driver, read from the
+    # delay tables. On a base net only the patch's own pins and wire count.
+
+    def break_even(self, master):
+        """Load beyond which a spare BUFx4 beside the driver is faster than the driver alone."""
+        if master not in self.limits:
+            buffer = self.buffer_master()
+            near = self.library[buffer].capacitance.get("A", 0.0) + self.args.wire_capacitance * BUFFER_REACH
+            limit = float("inf")
+            for step in range(1, 400):
+                load = 0.25 * step
+                if self.tables.delay(master, load) > self.tables.delay(master, near) + self.tables.delay(buffer, load):
+                    limit = load
+                    break
+            self.limits[master] = limit
+        return self.limits[master]
+
+    def buffer_master(self):
+        masters = sorted({spare["master"] for spare in self.spares.values()
+                          if spare["function"] == "BUF" and strength(spare["master"]) >= STRONG_DRIVE})
+        if not masters:
+            raise EcoFailure(f"no spare buffer of x{STRONG_DRIVE} or more in the table")
+        return masters[0]
+
+    def estimated_load(self, nets):
+        source = self.net_driver(nets[0])
+        ends = [end for net in nets for end in self.net_loads(net)]
+        pins = sum(self.library[master].capacitance.get(pin, 0.0) for _, master, pin in ends
+                   if master in self.library)
+        points = [location for location, _, _ in ends] + ([source[0]] if source else [])
+        return self.args.wire_capacitance * tree_length(points) + pins
+
+    def buffer(self):
+        # Inputs of the patch that read one base net share its wire.
+        groups = defaultdict(list)
+        for net in sorted(self.inputs):
+            groups[self.inputs[net]["net"]].append(net)
+        groups = list(groups.values()) + [[net] for net in sorted(self.driver)]
+        added = 0
+        for nets in groups:
+            source = self.net_driver(nets[0])
+            loads = [load for net in nets for load in self.loads.get(net, [])]
+            if source is None or strength(source[1]) >= STRONG_DRIVE or \
+                    not any(self.net_loads(net) for net in nets) or loads and all(self.cells[load].get("strong")
+                                                                                  for load in loads):
+                continue
+            load = self.estimated_load(nets)
+            if load <= self.break_even(source[1]):
+                continue
+            name = f"buffer_{len(self.buffered) + 1}"
+            buffered = f"{name}_out"
+            for load_name in loads:
+                pins = self.cells[load_name]["pins"]
+                for pin, other in list(pins.items()):
+                    if other in nets:
+                        pins[pin] = buffered
+            for plan in self.patch["plans"]:
+                if plan["net"] in nets:
+                    plan["net"] = buffered
+            self.loads[buffered] = sorted(set(loads))
+            self.endpoint_loads[buffered] = [end for net in nets for end in self.endpoint_loads.pop(net, [])]
+            for net in nets:
+                self.loads.pop(net, None)
+            self.loads[nets[0]] = [name]
+            self.driver[buffered] = name
+            self.cells[name] = {"master": None, "function": "BUF", "pins": {"A": nets[0], "Y": buffered},
+                                "output": "Y", "strong": True}
+            if nets[0] in self.driver:
+                self.home[name] = set(self.home.get(self.driver[nets[0]], ()))
+            else:
+                self.home[name] = set().union(*(self.home.get(load, set()) for load in self.loads[buffered]))
+            self.take(name, self.connections(name))
+            self.cells[name]["master"] = self.spares[self.used[name]["spare"]]["master"]
+            self.buffered.append({"net": nets[0], "driver": source[1], "load": load, "buffer": name})
+            added += 1
+        return added
 
     def constant_ends(self, constants):
         for net, plans in constants.items():
@@ -1000,6 +1292,17 @@ class Assignment:
         report += ["", "Spares used, with the Manhattan distance to the farthest pin they join (um):"]
         for spare, function, nets, far in report_spares:
             report.append(f"  {spare['name']:28} {function:44} {far:7.1f}  {nets}")
+        report += ["", f"Nets loaded beyond the break-even load of a driver weaker than x{STRONG_DRIVE}, each given a "
+                   f"spare buffer (wire at {self.args.wire_capacitance:g} fF/um, delays at {TABLE_SLEW:g} ps slew):"]
+        for entry in self.buffered:
+            spare = self.used[entry["buffer"]]["spare"]
+            report.append(f"  {self.net_names[entry['net']]:24} {entry['driver'] or 'port':26} {entry['load']:5.1f} fF "
+                          f"over {self.break_even(entry['driver']):4.1f} fF  {spare}")
+        if not self.buffered:
+            report.append("  none")
+        away = sorted(self.used[name]["spare"] for name in self.cells
+                      if self.home.get(name) and self.spares[self.used[name]["spare"]]["region"] not in self.home[name])
+        report.append(f"Spares outside the regions of their endpoints' units: {', '.join(away) or 'none'}.")
         report += ["", f"Touched nets: {len(touched)}, of which {len(new_nets)} new."]
         if held:
             report.append("FAIL held-layer wiring on touched nets:")
@@ -1091,6 +1394,7 @@ def main():
             command.add_argument("--out", required=True)
         if name == "assign":
             command.add_argument("--mapped", required=True)
+            command.add_argument("--wire-capacitance", type=float, required=True)
             command.add_argument("--name", default="close_hold")
         if name == "screen":
             command.add_argument("--edited-v", required=True)
