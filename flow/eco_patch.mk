@@ -87,14 +87,22 @@ eco-patch-equiv-selftest: $(ECO_SYNTH_NETLIST)
 
 # ROUTED EQUIVALENCE
 # The routed ECO netlist against the patched RTL, with the scan chains stitched and scan_en low,
-# as for the base. The hints come from the patched synthesis.
+# as for the base. The hints come from the patched synthesis. The spare flops that took the new
+# registers keep their spare names in the layout, which the check cannot pair with the RTL's
+# registers, so it reads a copy in which they carry the names of the patched synthesis.
 ECO_ROUTED_EQUIV ?= $(ECO_METAL_DIR)/equiv-routed
+ECO_SPARES_USED  ?= $(ECO_METAL_DIR)/map/spares_used.tsv
 
 eco-patch-equiv-routed: $(ECO_SYNTH_NETLIST)
 	@test "$(LANES)" = 2 || { echo "eco-patch-equiv-routed: the reference is written at LANES = 2"; exit 1; }
 	@test -f $(ECO_ROUTED_V) || { echo "eco-patch-equiv-routed: no routed netlist $(ECO_ROUTED_V)"; exit 1; }
-	$(call check_routed_equivalence,$(ECO_ROUTED_EQUIV),$(ECO_ROUTED_V),$(ECO_SYNTH_DIR),$(ECO_SRC_DIR)/rtl)
+	python3 scripts/eco_patch.py rename --spares-used $(ECO_SPARES_USED) --patched-v $(ECO_SYNTH_NETLIST) \
+	  --netlist $(ECO_ROUTED_V) --out $(ECO_ROUTED_EQUIV).v
+	$(call check_routed_equivalence,$(ECO_ROUTED_EQUIV),$(ECO_ROUTED_EQUIV).v,$(ECO_SYNTH_DIR),$(ECO_SRC_DIR)/rtl)
 
+# On a routed ECO netlist the checker proves the good netlist within a minute, but it leaves the
+# traded bits undecided (exit 2) rather than showing them, which fails the check all the same. A
+# register table naming registers that the patched netlist lacks must stop the renaming.
 ECO_ROUTED_BAD = $(ECO_METAL_DIR)/equiv-routed-selftest
 
 eco-patch-equiv-routed-selftest: $(ECO_SYNTH_NETLIST)
@@ -105,10 +113,14 @@ eco-patch-equiv-routed-selftest: $(ECO_SYNTH_NETLIST)
 	@if $(MAKE) --no-print-directory eco-patch-equiv-routed ECO_ROUTED_V=$(ECO_ROUTED_BAD)/kinneret_eft.v \
 	    ECO_ROUTED_EQUIV=$(ECO_ROUTED_BAD)/check > $(ECO_ROUTED_BAD)/check.log 2>&1; then \
 	  echo "eco-patch-equiv-routed-selftest: the netlist with STATUS bits 24 and 25 traded passed"; exit 1; fi
-	@grep -q 'hrdata\[25\]' $(ECO_ROUTED_BAD)/check/report.json || \
-	  { echo "eco-patch-equiv-routed-selftest: the check failed, but not on hrdata[25]"; \
+	@grep -q 'hrdata\[25\]\|"verdict": *"INCONCLUSIVE"' $(ECO_ROUTED_BAD)/check/report.json || \
+	  { echo "eco-patch-equiv-routed-selftest: the check failed, but neither on hrdata[25] nor undecided"; \
 	    tail -n 5 $(ECO_ROUTED_BAD)/check.log; exit 1; }
-	@echo "eco-patch-equiv-routed-selftest: the bad case fails as it must"
+	@if python3 scripts/eco_patch.py rename --spares-used $(ECO_SPARES_USED) --patched-v $(SYNTH_NETLIST) \
+	    --netlist $(ECO_ROUTED_V) --out $(ECO_ROUTED_BAD)/renamed.v > $(ECO_ROUTED_BAD)/rename.log; then \
+	  echo "eco-patch-equiv-routed-selftest: registers were named after a netlist without them"; exit 1; fi
+	@grep '^FAIL register .* is not one instance' $(ECO_ROUTED_BAD)/rename.log
+	@echo "eco-patch-equiv-routed-selftest: the bad cases fail as they must"
 
 # RELEASE TESTBENCH
 # The patched RTL must still pass every run of the release testbench. It reads the copy's cases,

@@ -1375,11 +1375,48 @@ def screen(args):
         raise EcoFailure(f"the edited netlist differs from the patched netlist at {len(failures)} points")
 
 
+# REGISTER NAMES
+# The spare flops that became registers of the patch take those registers' names in a copy of the
+# routed netlist, so that the equivalence check pairs them with the RTL's registers by name.
+
+def rename(args):
+    path = Path(args.spares_used)
+    if not path.is_file():
+        raise EcoFailure(f"missing {path}")
+    keys = {}
+    for line in path.read_text().splitlines()[1:]:
+        fields = line.split("\t")
+        if len(fields) == 5 and fields[3].startswith("register "):
+            keys[fields[0]] = fields[3].split(" ", 1)[1]
+    if not keys:
+        raise EcoFailure(f"{path}: no spare flop takes a register")
+    names = {}
+    for instance in read_verilog(args.patched_v).instances:
+        key = register_key(instance)
+        if key in keys.values():
+            names.setdefault(key, []).append(instance)
+    text = Path(args.netlist).read_text()
+    for spare, key in sorted(keys.items()):
+        if len(names.get(key, [])) != 1:
+            raise EcoFailure(f"register {key} is not one instance of the patched netlist")
+        pattern = re.compile(rf"^(\s*\S+\s+){re.escape(spare)}(\s*\()", re.M)
+        text, count = pattern.subn(lambda match: f"{match.group(1)}\\{names[key][0]} {match.group(2)}", text)
+        if count != 1:
+            raise EcoFailure(f"spare flop {spare} is declared {count} times in {args.netlist}")
+        print(f"rename: {spare} -> {names[key][0]}")
+    Path(args.out).write_text(text)
+
+
 # COMMAND LINE
 
 def main():
     parser = argparse.ArgumentParser(prog="eco_patch.py")
     commands = parser.add_subparsers(dest="command", required=True)
+    command = commands.add_parser("rename")
+    command.add_argument("--spares-used", required=True)
+    command.add_argument("--patched-v", required=True)
+    command.add_argument("--netlist", required=True)
+    command.add_argument("--out", required=True)
     for name in ("extract", "assign", "screen"):
         command = commands.add_parser(name)
         command.add_argument("--liberty", nargs="+", required=True)
@@ -1400,6 +1437,13 @@ def main():
             command.add_argument("--edited-v", required=True)
             command.add_argument("--spares-used", required=True)
     args = parser.parse_args()
+    if args.command == "rename":
+        try:
+            rename(args)
+        except (EcoFailure, NetlistError) as error:
+            print(f"FAIL {error}")
+            return 1
+        return 0
     for path in args.liberty + [args.patched_v] + [getattr(args, key) for key in ("base_v", "base_def", "edited_v")
                                                    if getattr(args, key, None)]:
         if not Path(path).is_file():
