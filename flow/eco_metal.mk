@@ -120,20 +120,21 @@ $(ECO_METAL_ROUTE)/m7_bands.log: $(ECO_METAL_ROUTE)/nets.log scripts/m7_bands.py
 
 # TIMING
 # Every mode and capture at both corners, one corner a session. Any negative setup or hold slack
-# stops the stage.
+# stops the stage. The record also gives the worst paths through the touched nets.
 ECO_METAL_MODES      = func shift mbist capture
 ECO_METAL_CORNERS    = slow fast
 ECO_METAL_SDC_DIR   ?= $(abspath $(dir $(FLOW_SDC)))
 ECO_METAL_TIMING_DIR ?= $(ECO_METAL_ROUTE)/timing
 ECO_METAL_TIMINGS    = $(foreach mode,$(ECO_METAL_MODES),$(foreach corner,$(ECO_METAL_CORNERS),$(mode)_$(corner)))
 
-$(ECO_METAL_TIMING_DIR)/%.log: $(ECO_METAL_ROUTE)/eco.spef flow/eco_time.tcl
+$(ECO_METAL_TIMING_DIR)/%.log: $(ECO_METAL_ROUTE)/eco.spef flow/eco_time.tcl flow/eco_metal_time.tcl
 	@mkdir -p $(@D)
 	@date +%s.%N > $(ECO_METAL_ROUTE)/time_$*.start
-	$(call eco_metal_session,time_$*,eco_time.tcl,CORNERS=$(lastword $(subst _, ,$*)) ECO_DB=$(ECO_METAL_ROUTE)/eco.odb \
+	$(call eco_metal_session,time_$*,eco_metal_time.tcl,CORNERS=$(lastword $(subst _, ,$*)) ECO_DB=$(ECO_METAL_ROUTE)/eco.odb \
 	  ECO_SPEF=$(ECO_METAL_ROUTE)/eco.spef ECO_SDC=$(ECO_METAL_SDC_DIR)/$(firstword $(subst _, ,$*)).sdc \
-	  ECO_ENDPOINTS=$(@D)/$*.tsv ECO_HOLD_MARGIN=0 ECO_SETUP_MARGIN=0 ECO_SETUP_GUARD=0)
+	  ECO_ENDPOINTS=$(@D)/$*.tsv ECO_HOLD_MARGIN=0 ECO_SETUP_MARGIN=0 ECO_SETUP_GUARD=0 ECO_TOUCHED_NETS=$(ECO_METAL_TOUCHED))
 	@grep '^ECO slack' $(ECO_METAL_ROUTE)/time_$*.log > $@.new || { echo "eco-metal-route: no slack line for $*"; exit 1; }
+	@grep '^ECO paths' $(ECO_METAL_ROUTE)/time_$*.log >> $@.new || { echo "eco-metal-route: no line of the edit's paths for $*"; exit 1; }
 	@cat $@.new
 	@awk '$$6 < 0 || $$8 < 0 { print "eco-metal-route: negative slack in " $$3 " at " $$4; failed = 1 } \
 	  END { exit failed }' $@.new
