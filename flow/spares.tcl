@@ -10,14 +10,14 @@ global root_net rows blocked
 # the control and the critical paths lie, get the most for their size.
 set spare_regions {
   evbuf    {u_evbuf.}                   8
-  match    {u_match.}                   40
+  match    {u_match.}                   30
   hazard0  {g_lane[0].u_lane.u_hazard.} 8
   hazard1  {g_lane[1].u_lane.u_hazard.} 8
-  lane0    {g_lane[0].u_lane.}          30
-  lane1    {g_lane[1].u_lane.}          30
-  solver   {u_solver.}                  25
-  trackmgr {u_trackmgr.}                10
-  updout   {u_updout.}                  8
+  lane0    {g_lane[0].u_lane.}          26
+  lane1    {g_lane[1].u_lane.}          26
+  solver   {u_solver.}                  18
+  trackmgr {u_trackmgr.}                8
+  updout   {u_updout.}                  6
   ahb      {u_ahb.}                     10
   mbist    {u_mbist. u_tap.}            4
 }
