@@ -15,6 +15,7 @@ include tools/tools.mk
 -include flow/eco_patch.mk
 -include flow/eco_map.mk
 -include flow/eco_metal.mk
+-include flow/eco_stage.mk
 
 .PHONY: synth equiv equiv-routed own-checks early bench function model-test scan-proof scan-proof-selftest signoff ci FORCE
 .DELETE_ON_ERROR:
