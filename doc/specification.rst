@@ -829,23 +829,23 @@ the clock roots. The regions get clusters by size and by risk:
      - 8
      - small control, next to the west pins
    * - Match stage
-     - 40
+     - 30
      - the most control and the critical paths of batch closing
    * - Hazard unit, each lane
      - 8
      - the known risks of forwarding and close holds, so the most for its 46
        registers
    * - Rest of each lane
-     - 30
+     - 26
      - large datapath with the job sequencing
    * - Solver
-     - 25
+     - 18
      - large, mostly arithmetic
    * - Track manager
-     - 10
+     - 8
      - slot choice and command priority
    * - Update output
-     - 8
+     - 6
      - word FIFO and handshake at the east pins
    * - AHB slave and configuration crossing
      - 10
@@ -854,8 +854,11 @@ the clock roots. The regions get clusters by size and by risk:
      - 4
      - small, fixed by IEEE 1149.1 and the BIST algorithm
 
-The 181 clusters hold 2,715 cells and 253 um2, 1.47% of release 1.1's cell
-area, which leaves the cell area inside its 17,600 um2 goal. Within a region
+The 152 clusters hold 2,280 cells and 213 um2, 1.23% of release 1.1's cell
+area. The plan had 181 clusters (253 um2, 1.47%), but with them the routed
+cell area reached 17,583 um2 of the 17,600 um2 goal, because the spare flops
+also add clock tree and hold cells. The large datapath regions gave up
+clusters, and the hazard units, event buffer, AHB and TAP kept theirs. Within a region
 the clusters are centred on groups of the region's registers (Lloyd's
 iterations over their places after global placement), so each stands among
 the logic that a fix there would touch. The cost in leakage and clock power is
