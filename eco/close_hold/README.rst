@@ -125,8 +125,11 @@ Results
      - 12 pass with the copy's cases, cycle counts equal; 6 fail on bit 25
        with the release cases
    * - Change's own testbench (``hold``, ``hold_reset``)
-     - not run here
-     - 2 pass on the RTL
+     - ``hold`` misses bit 25 alone on the base's routed netlist
+     - 2 pass on the RTL and on the routed ECO netlist
+   * - Equivalence of the routed ECO netlist with the patched RTL
+     -
+     - proved (``eco-patch-equiv-routed``, 36 s)
 
 The whole patched synthesis is mapped anew, so its gates differ from the
 base's throughout. Only its registers are compared with the base here.
@@ -138,6 +141,15 @@ there (exit 2 after about 14 minutes) rather than showing a trace, so the
 bad case of both equivalence targets is the patched netlist with STATUS bits
 24 and 25 traded, which fails in under three minutes.
 
-The routed ECO netlist has not been checked yet. ``eco-patch-equiv-routed``
-and its bad case were run with the patched synthesized netlist in its place
-(equivalent, and not equivalent on ``hrdata[24]`` and ``hrdata[25]``).
+The routed ECO netlist keeps the spare names of the five flops that hold the
+new registers, so the checker reads a copy in which they carry the names of
+the patched synthesis. Under the spare names it paired none of them and ended
+undecided. On the routed netlist the bad case with the traded bits ends
+undecided as well (exit 2) rather than with a trace, which fails the check all
+the same.
+
+On the final base, ``make eco-metal`` takes the change from this folder to a
+timed and checked metal-only layout and through both checks above in 970 s.
+The edit uses 62 spares (5 flops, 57 gates, 8 of them BUFx4 spares placed as
+buffers on long nets), adds no cell, routes 114 nets again on M2 to M6 and
+leaves every mode and corner with positive slack.
