@@ -120,14 +120,16 @@ $(ECO_METAL_ROUTE)/m7_bands.log: $(ECO_METAL_ROUTE)/nets.log scripts/m7_bands.py
 
 # TIMING
 # Every mode and capture at both corners, one corner a session. Any negative setup or hold slack
-# stops the stage. The record also gives the worst paths through the touched nets.
+# stops the stage, but in capture an endpoint that the base's capture mask lists, whose bit the
+# test program already masks. The record also gives the worst paths through the touched nets.
+ECO_METAL_CAPTURE_MASK ?= handoff/capture_mask.tsv
 ECO_METAL_MODES      = func shift mbist capture
 ECO_METAL_CORNERS    = slow fast
 ECO_METAL_SDC_DIR   ?= $(abspath $(dir $(FLOW_SDC)))
 ECO_METAL_TIMING_DIR ?= $(ECO_METAL_ROUTE)/timing
 ECO_METAL_TIMINGS    = $(foreach mode,$(ECO_METAL_MODES),$(foreach corner,$(ECO_METAL_CORNERS),$(mode)_$(corner)))
 
-$(ECO_METAL_TIMING_DIR)/%.log: $(ECO_METAL_ROUTE)/eco.spef flow/eco_time.tcl flow/eco_metal_time.tcl
+$(ECO_METAL_TIMING_DIR)/%.log: $(ECO_METAL_ROUTE)/eco.spef flow/eco_time.tcl flow/eco_metal_time.tcl $(ECO_METAL_CAPTURE_MASK)
 	@mkdir -p $(@D)
 	@date +%s.%N > $(ECO_METAL_ROUTE)/time_$*.start
 	$(call eco_metal_session,time_$*,eco_metal_time.tcl,CORNERS=$(lastword $(subst _, ,$*)) ECO_DB=$(ECO_METAL_ROUTE)/eco.odb \
@@ -136,8 +138,15 @@ $(ECO_METAL_TIMING_DIR)/%.log: $(ECO_METAL_ROUTE)/eco.spef flow/eco_time.tcl flo
 	@grep '^ECO slack' $(ECO_METAL_ROUTE)/time_$*.log > $@.new || { echo "eco-metal-route: no slack line for $*"; exit 1; }
 	@grep '^ECO paths' $(ECO_METAL_ROUTE)/time_$*.log >> $@.new || { echo "eco-metal-route: no line of the edit's paths for $*"; exit 1; }
 	@cat $@.new
-	@awk '$$6 < 0 || $$8 < 0 { print "eco-metal-route: negative slack in " $$3 " at " $$4; failed = 1 } \
-	  END { exit failed }' $@.new
+	@if [ $(firstword $(subst _, ,$*)) = capture ]; then \
+	  awk -F'\t' 'FNR == NR { if ($$0 !~ /^#/ && $$1 != "endpoint") masked[$$1] = 1; next } \
+	    ($$1 == "hold" || $$1 == "setup") && !($$2 in masked) { print "eco-metal-route: capture " $$1 " miss outside the mask at " $$2 " (" $$3 " ps)"; failed = 1 } \
+	    ($$1 == "hold" || $$1 == "setup") && ($$2 in masked) { print "eco-metal-route: capture " $$1 " miss at " $$2 " (" $$3 " ps), in the base capture mask" } \
+	    END { exit failed }' $(ECO_METAL_CAPTURE_MASK) $(@D)/$*.tsv; \
+	else \
+	  awk '$$6 < 0 || $$8 < 0 { print "eco-metal-route: negative slack in " $$3 " at " $$4; failed = 1 } \
+	    END { exit failed }' $@.new; \
+	fi
 	@mv $@.new $@
 	$(call eco_metal_wall,time_$*)
 
