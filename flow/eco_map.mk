@@ -10,10 +10,19 @@ ECO_METAL_DIR ?= build/eco-$(ECO_NAME)
 ECO_BASE_DB   ?= $(FLOW_BUILD)/eco/7_eco.odb
 ECO_BASE_DEF  ?= $(FLOW_BUILD)/final.def
 ECO_BASE_V    ?= $(FLOW_BUILD)/eco/7_eco.v
-ECO_SPARES    ?= handoff/spares.tsv
+ECO_SPARE_TABLE ?= handoff/spares.tsv
+# Clusters that a change may not use are listed, each with its reason, in the change's folder.
+ECO_SPARES_BARRED ?= $(wildcard eco/$(ECO_NAME)/spares_barred.tsv)
+ECO_SPARES    ?= $(if $(ECO_SPARES_BARRED),$(ECO_METAL_DIR)/spares_offered.tsv,$(ECO_SPARE_TABLE))
 ECO_PATCHED_V ?= $(ECO_METAL_DIR)/synth/kinneret_eft.v
 ECO_MAP_DIR   ?= $(ECO_METAL_DIR)/map
 ECO_MAP_THREADS ?= 4
+
+$(ECO_METAL_DIR)/spares_offered.tsv: $(ECO_SPARE_TABLE) $(ECO_SPARES_BARRED)
+	@mkdir -p $(@D)
+	awk -F'\t' 'FNR == NR { if ($$0 !~ /^#/ && $$1 != "cluster") barred[$$1] = 1; next } \
+	  { cluster = $$1; sub(/_[a-z0-9]+$$/, "", cluster) } !(cluster in barred)' $(ECO_SPARES_BARRED) $(ECO_SPARE_TABLE) > $@
+	@echo "spares offered: $$(grep -c '^spare_' $@) of $$(grep -c '^spare_' $(ECO_SPARE_TABLE))"
 
 # INVx4 and BUFx4 spares serve as INVx1 and BUFx2. The library has no two-input mux, so a mux
 # maps to AO22 with an inverter.

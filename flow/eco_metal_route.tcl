@@ -103,6 +103,35 @@ global_route -end_incremental -verbose
 detailed_route -output_drc $::env(ECO_DRC_REPORT) -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
 set violations [detailed_route_num_drvs]
 puts "ECO router violations: $violations"
+
+# A violation against a held wire cannot be cured by moving the held one. The touched nets named
+# in the report are routed again from a new global route, at most three times.
+for {set retry 1} {$violations > 0 && $retry <= 3} {incr retry} {
+  set file [open $::env(ECO_DRC_REPORT)]
+  set named [lsort -unique [regexp -all -inline {net:\S+} [read $file]]]
+  close $file
+  set again {}
+  foreach item $named {
+    set name [string range $item 4 end]
+    if {[dict exists $touched $name]} {
+      lappend again $name
+    }
+  }
+  if {$again eq {}} {
+    break
+  }
+  global_route -start_incremental
+  foreach name $again {
+    set wire [[dict get $touched $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -verbose
+  detailed_route -output_drc $::env(ECO_DRC_REPORT) -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+  set violations [detailed_route_num_drvs]
+  puts "ECO router violations: $violations after routing [join $again {, }] again (retry $retry)"
+}
 if {$violations > 0} {
   error "$violations router violations in [file tail $::env(ECO_DRC_REPORT)]"
 }
