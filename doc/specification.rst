@@ -892,7 +892,11 @@ given in the IR and power results of the release.
 A metal-only ECO changes V1 and M2 to M6 with the vias between them, and
 holds everything else: the cell layers with M1, V6, the M7 signal bands and
 M7 straps, and the M8 and M9 grid with V7 and V8. No cell is added, removed,
-resized or moved, so the base masks stay as they are. The ECO stage routes
+resized or moved, so the base masks stay as they are. A new V1 via lands on
+M1 inside the cell's own pin, so the M1 mask does not change; the sign-off
+command's frozen check counts such a landing as an M1 change, so its table
+holds V6 and above, and the ECO stage's own GDS comparison holds M1 and the
+cell layers. The ECO stage routes
 only the nets whose pins change, on M2 to M6, and stops if such a net had
 wiring on a held layer, if global routing overflows, on a router violation
 or on negative slack in any mode.
