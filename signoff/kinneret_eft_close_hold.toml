@@ -38,3 +38,10 @@ plusargs = [
   "+test=mbist_fault +mbist_fault=u_solver.g_record[2].u_record.u_macro +mbist_fail_bit=12 +case_dir=build/eco-close_hold/src/tests/cases",
   "+test=mbist_fault +mbist_fault=u_solver.g_record[2].u_record.u_macro +mbist_stuck=1 +mbist_fail_bit=12 +case_dir=build/eco-close_hold/src/tests/cases"
 ]
+
+# CROSSINGS OF THE CHANGE
+# The spare flops keep their names, so the snapshot bit the change adds is named by its spare.
+[[crossing]]
+scheme = "qualified"
+from = ["spare_ahb_7_flop"]
+reason = "holds u_ahb.snap_bus[46] in this change: a snapshot bit held still from the request toggle until its acknowledgement, captured after the synchronized toggle like the rest of snap_bus"
