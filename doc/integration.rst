@@ -15,6 +15,33 @@ figure comes from the routed layout of commit ``69a5b6a``
 port does is given in the interface note, and the function in the
 specification. Neither is repeated here.
 
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to the base layers and a metal-only ECO stage
+(specification, section "Spare cells and metal-only ECO"), on release 1.0's
+outline. For the top, the changes are these:
+
+- The abstract is unchanged (``make handoff-check``, 339 items against release
+  1.0's table). A metal-only ECO of the block changes V1 and M2 to M6 alone,
+  so it never changes the abstract, the pins, the M7 bands or the M8 and M9
+  grid, and the top needs no new abstract for it. The block's own timing
+  views and SPEF change with such an ECO and are handed over again.
+- The block holds 152 clusters of spare cells, 2,280 cells in all. Their
+  table (``kinneret_eft_spares.tsv`` in the hand-off views) gives each spare's
+  master, region, place and, for a flop, its clock group. Spare flops stand in
+  the scan chains, so the chain-order description counts them (24,822 flops,
+  16 chains of 1,551 to 1,552): a test program of release 1.1 does not fit
+  release 1.2's chains.
+- A spare flop that an ECO uses keeps its chain position and its name, so the
+  chain-order description stays valid after a metal-only ECO; the ECO record
+  names the register each used flop now holds.
+- One capture bit is masked (``handoff/capture_mask.tsv``): ``u_ahb.seed_store[4][8]``,
+  whose hold from ``hwdata[8]`` misses by 2.23 ps at FF and 7.57 ps at SS in
+  capture after the ECO stage's repair.
+- Power, IR drop and timing at the ports are given in the README's table for
+  release 1.2; the rules below still apply.
+
 Release 1.1
 -----------
 

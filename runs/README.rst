@@ -281,6 +281,60 @@ runs that decided something are beside this file.
      - none at the route gate
      - 0
      - 31,399
+   * - 30 spare cells, first base
+     - ``b629752``
+     - 181 clusters, routed and ECO stage; own checks
+     - +20.2
+     - 0
+     - +6.8 ps, every mode
+     - none at the route gate
+     - 0
+     - 31,717
+   * - 30 spare cells, tree bound 35 ps
+     - ``0ea7013``
+     - full sign-off with --record: FAIL on goals (cell area 17,732 um2)
+     - +34.9
+     - 0
+     - +3.8 ps
+     - none at the route gate
+     - 0
+     - 31,866
+   * - 30 spare cells, final base
+     - ``88d1f3c``
+     - 152 clusters, routed, clock trim, ECO stage; own checks
+     - +15.8
+     - 0
+     - +5.7 ps, every mode
+     - none at the route gate
+     - 0
+     - 31,582
+   * - 32 close-hold ECO
+     - ``c0821ab``, base of ``88d1f3c``
+     - metal-only ECO stage, routed, timed, streamed; sign-off run
+     - +16.7
+     - 0
+     - +5.7 ps, every sign-off mode
+     - none
+     - 0
+     - 31,582
+   * - 33 DRC draws
+     - base of ``88d1f3c``
+     - deck, seeds 101 to 103 (104 partly)
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - no judged marker
+     - 31,582
+   * - 34 release 1.2
+     - ``88d1f3c``, fast-forwarded for the own checks
+     - clean build and full sign-off under the release bars, SIGNOFF PASS
+     - +32.8
+     - 0
+     - +5.4 ps, every mode
+     - none at the route gate
+     - 0
+     - 31,582
 
 Area is placed cell area plus macro area. Run 04 came before the lane's second
 hand-off register (179 more flops a lane), which run 05 adds; its ten failing
