@@ -124,7 +124,53 @@ more, which broke the cell-area goal (run 30). It was taken out again.
 
 On the final base G0 reads 38.0 ps at SS, G1 36.9, G2 29.0 and H 12.2, all
 within 50 ps (``make check-clocks``). The qualification ECO leaves the tree as
-it is (run 32).
+it is (run 32): 48.6 ps at SS and 32.5 ps at FF on its own extraction.
+
+Skew at each step of the final base (``make skew-steps``, ps, SS / FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - G0
+     - G1
+     - G2
+     - H
+     - Core domain
+   * - Tree builder
+     - 36.9 / 28.1
+     - 31.9 / 23.5
+     - 32.4 / 24.9
+     - 23.9 / 13.4
+     - 36.9 / 33.4
+   * - Macro buffers in, rebalanced, repaired
+     - 44.5 / 30.7
+     - 31.9 / 24.7
+     - 24.1 / 25.9
+     - 11.8 / 8.6
+     - 47.3 / 35.0
+   * - Global route, estimated
+     - 49.8 / 31.9
+     - 33.1 / 26.3
+     - 33.0 / 30.1
+     - 11.3 / 10.4
+     - 53.3 / 40.8
+   * - Routed and extracted
+     - 45.9 / 33.0
+     - 36.9 / 25.2
+     - 30.9 / 28.2
+     - 12.2 / 6.9
+     - 56.5 / 33.0
+   * - After the trim and the ECO stage
+     - 38.0 / 33.0
+     - 36.9 / 25.2
+     - 29.0 / 25.5
+     - 12.2 / 7.0
+     - 48.6 / 33.0
+
+On this base the rebalancing after the macro clock buffers went in widened the
+core domain from 36.9 to 47.3 ps at SS, unlike on release 1.1's, where it
+narrowed it; the routed spread then grew to 56.5 ps as before.
 
 What is left
 ------------
