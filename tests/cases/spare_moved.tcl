@@ -9,9 +9,13 @@ set removed [$block findInst spare_hazard0_0_xor2]
 if {$moved eq "NULL" || $removed eq "NULL"} {
   error "the spares of the bad case are not in the design"
 }
+$moved setDoNotTouch 0
+$removed setDoNotTouch 0
+[$block findNet spare_hazard0_0_tie] setDoNotTouch 0
 lassign [$moved getLocation] x y
 $moved setPlacementStatus PLACED
 $moved setLocation [expr {$x + 54}] $y
 $moved setPlacementStatus FIRM
+$moved setDoNotTouch 1
 odb::dbInst_destroy $removed
 write_db $::env(CASE_OUTPUT)
