@@ -18,11 +18,11 @@ it to 3%.
 Results
 -------
 
-The figures are those of release 1.1 (layout of commit ``146241f``). The
+The figures are those of release 1.2 (layout of commit ``88d1f3c``). The
 functional figures come from the sign-off command's ``ir`` check in the
-release run 25, and read the same in the whole run 27; the shift figures from ``make shift-ir`` on the same layout.
-The column at 1.25 times scales the functional drops by 1.25. Release 1.0's
-figures (run 11) stand in the last column. Every figure is an estimate (see
+release run 34, the shift figures from ``make shift-ir`` in the same build.
+The column at 1.25 times scales the functional drops by 1.25. Release 1.1's
+figures (run 28) stand in the last column. Every figure is an estimate (see
 below).
 
 .. list-table::
@@ -33,34 +33,35 @@ below).
      - Drop
      - Limit
      - At 1.25 times the load
-     - Release 1.0
+     - Release 1.1
    * - Functional, VDD
-     - 128.2 mW, 1.0 times
+     - 128.6 mW, 1.0 times
      - 13.5 mV, 2.14%
      - 2.4%
      - 2.68% (limit 3%)
-     - 2.25%
+     - 2.14%
    * - Functional, VSS
-     - 128.2 mW, 1.0 times
+     - 128.6 mW, 1.0 times
      - 10.1 mV, 1.61%
      - 2.4%
      - 2.01% (limit 3%)
-     - 1.92%
+     - 1.61%
    * - Shift, VDD
-     - 24.7 mW, 1.25 times
-     - 3.1 mV, 0.49%
+     - 1.25 times
+     - 3.2 mV, 0.51%
      - 3%
+     - 0.51%
      - 0.49%
-     - 0.45%
    * - Shift, VSS
-     - 24.7 mW, 1.25 times
-     - 2.8 mV, 0.44%
+     - 1.25 times
+     - 2.7 mV, 0.44%
      - 3%
      - 0.44%
-     - 0.49%
+     - 0.44%
 
 The percentages are of 0.63 V. Coordinates are in um from the die's lower left
-corner (the die is 271.9 x 182.6 um).
+corner (the die is 271.9 x 182.6 um). The spare cells add no drop of their
+own: their inputs are tied, and the spare flops shift like the others.
 
 .. list-table:: Worst points
    :header-rows: 1
@@ -73,16 +74,15 @@ corner (the die is 271.9 x 182.6 um).
      - ``u_solver.g_record[0].u_record.u_macro``, record macro 0, the
        southmost two-port macro on the east edge, as in release 1.0
    * - Functional, VSS
-     - 13.8, 89.6
-     - ``macro_clkbuf_8`` (BUFx6f), the write clock buffer of event buffer
-       macro 0 on the west edge, as in release 1.0
+     - 265.7, 52.3
+     - ``u_solver.g_record[1].u_record.u_macro``, record macro 1 on the east
+       edge (release 1.1: the write clock buffer of event buffer macro 0)
    * - Shift, VDD
-     - 184.4, 159.0
+     - 184.5, 159.0
      - ``_151901_``, logic in the band above the banks
    * - Shift, VSS
-     - 253.9, 84.8
-     - ``_158398_``, solver logic west of the record macros (the map names
-       a filler cell whose pin sits on the same grid node)
+     - 258.1, 89.1
+     - ``_139487_``, solver logic west of the record macros
 
 In release 1.0 the worst points lay near the east and west edges, under or
 beside a bump of the other rail, and the functional ones at two-port macros,
@@ -170,11 +170,9 @@ Maps
 .. image:: ir_shift.png
    :alt: shift static drop on VDD and VSS
 
-The pictures are release 1.1's: the functional one from the ``ir`` check of
-the whole sign-off run 27 and the shift one from ``make shift-ir``, both on
-the layout of commit ``146241f`` as rebuilt in run 27's build folder (the
-same chain order and capture mask as committed). The release run 28 drew
-the same two pictures byte for byte. The upper picture is the functional case and the lower one the
+The pictures are release 1.2's, drawn by ``make ir-maps`` in the release run
+34's build from its ``ir`` check and ``make shift-ir``, on the layout of
+commit ``88d1f3c``. The upper picture is the functional case and the lower one the
 shift case of ``make shift-ir``. North is up. Each pixel is about 0.68 um square and
 shows the largest drop among the cell supply pins inside it. The grid solver
 gives each macro one supply node, so a macro is drawn as its outline filled with
