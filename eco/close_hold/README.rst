@@ -148,8 +148,11 @@ undecided. On the routed netlist the bad case with the traded bits ends
 undecided as well (exit 2) rather than with a trace, which fails the check all
 the same.
 
-On the final base, ``make eco-metal`` takes the change from this folder to a
-timed and checked metal-only layout and through both checks above in 970 s.
-The edit uses 62 spares (5 flops, 57 gates, 8 of them BUFx4 spares placed as
-buffers on long nets), adds no cell, routes 114 nets again on M2 to M6 and
-leaves every mode and corner with positive slack.
+On the final base of release 1.2 (layout of commit ``88d1f3c``), ``make
+eco-metal`` takes the change from this folder to a timed and checked
+metal-only layout and through both checks above in 955 s. The edit uses 63
+spares (5 flops, 58 gates, 9 of them BUFx4 spares placed as buffers on long
+nets), adds no cell, routes 117 nets again on M2 to M6 and leaves every
+sign-off mode and corner with positive slack (run 32). The cluster
+``spare_ahb_4`` is barred (``spares_barred.tsv``) after an M2 end-of-line
+conflict at its flop that three reroutes could not clear.
