@@ -122,4 +122,12 @@ Sign-off of the ECO
 clock tree, pins and outline; equivalence against the patched RTL's
 synthesis; the RTL check against the patched RTL; the change's bench on both
 netlists in the gate simulation; the release bench on the patched RTL for
-coverage and mutants). The verdict is in the README.
+coverage and mutants). It passed lock, design, size, placement, structure,
+frozen (12 of 12), LVS, grid, equiv, rtl, power, bench, macros, coverage, IR,
+gatesim (4 of 4), electrical, parasitics, slack (63 of 63), corners, the
+default DRC draw and mutants. It failed crossings: the snapshot bit that the
+change adds sits in ``spare_ahb_7_flop``, which the base's crossing entry for
+``u_ahb.snap_bus`` does not name. With an entry for it in the change's
+configuration, ``--only crossings`` passed in a run of its own. Exceptions,
+clocks, sdc, constrained, goals and record had not finished when the work
+landed, and the run was stopped, so the ECO has no SIGNOFF verdict.
