@@ -29,5 +29,5 @@ bad case, not an input of the base build or of the sign-off command's checks.
   29 with one masked endpoint; test-pin settling within 1,753.1 ps at SS;
   hand-off check 37 of 37; spare reach within 23.8 um.
 
-What was not done: the record run after the release is run 35. A whole CI
+What was not done: the record run after the release had not finished at landing and was stopped, so the record still holds release 1.1's figures. A whole CI
 trial of this content was not made.
