@@ -50,11 +50,13 @@ $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_time.tcl RUN_LOG_NAME_STEM=eco_$(1)_$(2
 endef
 
 # $(1) is the folder and step, $(2) the input database and $(3) the parasitics, both without their
-# extension, and $(4) the mode and $(5) the corner of a repair.
+# extension, $(4) the mode and $(5) the corner of a repair, and $(6) the folder of the timing that
+# names the endpoints (before, or after for the second round).
 define eco_repair
-$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=eco_$(notdir $(1)) ECO_STEP=$(notdir $(1)) \
+$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=eco_$(notdir $(patsubst %/,%,$(dir $(1))))_$(notdir $(1)) \
+  ECO_STEP=$(notdir $(1)) \
   CORNERS=$(or $(5),slow) ECO_DB=$(2).odb ECO_SPEF=$(3).spef ECO_SDC=$(ECO_SDC_DIR)/$(or $(4),func).sdc \
-  ECO_EDIT_TCL=$(abspath $(ECO_EDIT_TCL)) ECO_ENDPOINT_FILES="$(wildcard $(ECO_DIR)/before/*.tsv)" \
+  ECO_EDIT_TCL=$(abspath $(ECO_EDIT_TCL)) ECO_ENDPOINT_FILES="$(wildcard $(ECO_DIR)/$(or $(6),before)/*.tsv)" \
   ECO_CHANGES=$(dir $(1))changes.tsv ECO_OUTPUT_DB=$(1).odb > $(1).log 2>&1 || { tail -n 20 $(1).log; exit 1; }
 @grep '^ECO \(hold\|setup\|changes\|edit\)' $(1).log | grep -v ' to .* ps with [0-9]* cells$$' \
   | tee -a $(ECO_DIR)/eco.log.new
@@ -112,7 +114,7 @@ eco: $(ECO_DIR)/eco.log
 $(ECO_DIR)/eco.log: $(ECO_DIR)/inputs.sha256
 	@test -z "$(ECO_EDIT_TCL)" || test -f "$(ECO_EDIT_TCL)" || { echo "eco: missing edit script $(ECO_EDIT_TCL)"; exit 1; }
 	rm -rf $(ECO_DIR)/before $(ECO_DIR)/after $(ECO_DIR)/edit $(ECO_DIR)/repair $(ECO_DIR)/trim $(ECO_DIR)/7_* \
-	  $(ECO_DIR)/*.log $(ECO_DIR)/eco.log.new
+	  $(ECO_DIR)/repair2 $(ECO_DIR)/again $(ECO_DIR)/*.log $(ECO_DIR)/eco.log.new
 	@mkdir -p $(ECO_DIR)/before $(ECO_DIR)/after $(ECO_DIR)/edit $(ECO_DIR)/repair $(ECO_DIR)/trim
 	@date +%s > $(ECO_DIR)/start
 	@echo "ECO input $(ECO_INPUT_DB)$(if $(ECO_EDIT_TCL), with $(ECO_EDIT_TCL))" | tee $(ECO_DIR)/eco.log.new
@@ -122,7 +124,7 @@ $(ECO_DIR)/eco.log: $(ECO_DIR)/inputs.sha256
 	$(foreach mode,$(ECO_MODES),$(foreach corner,fast slow,$(call eco_time,before,$(mode),$(corner),$(ECO_TIMED))))
 	$(MAKE) --no-print-directory $$(if cat $(ECO_DIR)/before/*.tsv | grep -q '^\(hold\|setup\)\s'; then echo eco-repair; \
 	  else echo eco-$(if $(ECO_EDIT_TCL),edit,copy); fi)
-	@cat $(ECO_DIR)/edit/changes.tsv $(ECO_DIR)/repair/changes.tsv 2>/dev/null | grep -v '^net' \
+	@cat $(ECO_DIR)/edit/changes.tsv $(ECO_DIR)/repair/changes.tsv $(ECO_DIR)/repair2/changes.tsv 2>/dev/null | grep -v '^net' \
 	  | sed 's/^/ECO cell /' >> $(ECO_DIR)/eco.log.new || true
 	@echo "ECO wall time $$(( $$(date +%s) - $$(cat $(ECO_DIR)/start) )) s" | tee -a $(ECO_DIR)/eco.log.new
 	@mv $(ECO_DIR)/eco.log.new $@
@@ -141,6 +143,29 @@ eco-repair:
 	  ,$(word $(index),$(ECO_REPAIR_STEPS)))),$(lastword $(subst _, ,$(word $(index),$(ECO_REPAIR_STEPS))))))
 	$(call eco_route,$(ECO_REPAIRED),$(ECO_DIR)/7_eco)
 	$(foreach mode,$(ECO_MODES),$(foreach corner,fast slow,$(call eco_time,after,$(mode),$(corner),$(ECO_DIR)/7_eco)))
+	$(MAKE) --no-print-directory $$(if cat $(ECO_DIR)/after/*.tsv | grep -q '^\(hold\|setup\)\s'; then \
+	  echo eco-repair-again; else echo eco-gds; fi)
+
+# SECOND ROUND
+# A hold cell that takes load off a shared net speeds up the paths of the net's other loads, and
+# the first round's cells are timed on estimated wires. On release 1.2's first layout one capture
+# endpoint beside the repaired ones (u_ahb.seed_store[4][8]) missed after the route, though it had
+# met before. What misses after the first round is repaired once more in the same steps, on the
+# routed layout with its own parasitics, then routed, extracted and timed again. What misses after
+# that is left to the capture mask, whose check fails on it unless it is listed.
+ECO_REPAIR2_INPUTS = $(ECO_DIR)/7_eco $(addprefix $(ECO_DIR)/repair2/,$(filter-out $(lastword $(ECO_REPAIR_STEPS)),$(ECO_REPAIR_STEPS)))
+ECO_REPAIRED2      = $(ECO_DIR)/repair2/$(lastword $(ECO_REPAIR_STEPS))
+
+.PHONY: eco-repair-again
+eco-repair-again:
+	@mkdir -p $(ECO_DIR)/repair2 $(ECO_DIR)/again
+	@echo "ECO second round: $$(cat $(ECO_DIR)/after/*.tsv | grep -c '^\(hold\|setup\)\s') endpoints under the margins after the first" \
+	  | tee -a $(ECO_DIR)/eco.log.new
+	$(foreach index,$(shell seq $(words $(ECO_REPAIR_STEPS))),$(call eco_repair,$(ECO_DIR)/repair2/$(word \
+	  $(index),$(ECO_REPAIR_STEPS)),$(word $(index),$(ECO_REPAIR2_INPUTS)),$(ECO_DIR)/7_eco,$(firstword $(subst _, \
+	  ,$(word $(index),$(ECO_REPAIR_STEPS)))),$(lastword $(subst _, ,$(word $(index),$(ECO_REPAIR_STEPS)))),after))
+	$(call eco_route,$(ECO_REPAIRED2),$(ECO_DIR)/7_eco)
+	$(foreach mode,$(ECO_MODES),$(foreach corner,fast slow,$(call eco_time,again,$(mode),$(corner),$(ECO_DIR)/7_eco)))
 	$(eco_gds)
 
 # NO REPAIR
@@ -175,8 +200,11 @@ eco-selftest: gds
 	  { echo "eco-selftest: the ECO route left violations or wrote no report"; exit 1; }
 	@test "$$(grep -c '^ECO slack after' $(ECO_SELFTEST_DIR)/eco.log)" = $$(( 2 * $(words $(ECO_MODES)) )) || \
 	  { echo "eco-selftest: not every mode and corner was timed after the repair"; exit 1; }
-	@! grep '^ECO slack after .* -[0-9]' $(ECO_SELFTEST_DIR)/eco.log || \
-	  { echo "eco-selftest: negative slack after the repair"; exit 1; }
+	@last=$$(if grep -q '^ECO second round' $(ECO_SELFTEST_DIR)/eco.log; then echo again; else echo after; fi); \
+	test "$$(grep -c "^ECO slack $$last" $(ECO_SELFTEST_DIR)/eco.log)" = $$(( 2 * $(words $(ECO_MODES)) )) || \
+	  { echo "eco-selftest: not every mode and corner was timed after the last round"; exit 1; }; \
+	! grep "^ECO slack $$last .* -[0-9]" $(ECO_SELFTEST_DIR)/eco.log || \
+	  { echo "eco-selftest: negative slack after the last round"; exit 1; }
 	@test -s $(ECO_SELFTEST_DIR)/7_eco.gds || { echo "eco-selftest: no GDS"; exit 1; }
 	@grep '^ECO \(slack\|hold [a-z]* [a-z]*:\|route\|router\|wall\)' $(ECO_SELFTEST_DIR)/eco.log
 	@echo "eco-selftest: the forced repair reached a routed, timed and streamed layout"
