@@ -36,9 +36,12 @@ outline. For the top, the changes are these:
 - A spare flop that an ECO uses keeps its chain position and its name, so the
   chain-order description stays valid after a metal-only ECO; the ECO record
   names the register each used flop now holds.
-- One capture bit is masked (``handoff/capture_mask.tsv``): ``u_ahb.seed_store[4][8]``,
-  whose hold from ``hwdata[8]`` misses by 2.23 ps at FF and 7.57 ps at SS in
-  capture after the ECO stage's repair.
+- The capture mask is empty (``handoff/capture_mask.tsv``). The first
+  layout of this release left one capture hold miss after the ECO stage's
+  repair (``u_ahb.seed_store[4][8]`` from ``hwdata[8]``, -2.23 ps at FF),
+  because the hold cells of its seven neighbours took load off their shared
+  net; a second repair round on the routed layout now mends such misses,
+  and that endpoint has +4.00 ps at FF and +7.80 ps at SS (run 35).
 - Power, IR drop and timing at the ports are given in the README's table for
   release 1.2; the rules below still apply.
 
@@ -1146,7 +1149,8 @@ An endpoint that the ECO stage cannot repair is named in its log on a line
 it is a port, when its setup at SS has less than the stage's 50 ps guard in
 any mode, or when four delay cells do not bring it to the margin. Such an
 endpoint stays in the mask and is listed here with its slack at FF and that
-reason. None was left on the layout of run 22.
+reason. None was left on the layout of run 22, nor on release 1.2's after
+the second repair round (run 35).
 
 Estimates
 ---------

@@ -602,8 +602,10 @@ pattern. Every root then passes tck without stagger, so the paths between the
 core roots, the hclk root, the macros and the TAP become paths of one clock.
 Capture is not a sign-off mode. The ECO stage after routing times it at SS
 and FF with the sign-off modes and repairs its hold misses with the same
-margins (run 22), and our own script (``make capture-timing``) checks it on
-the final layout. An endpoint that the ECO stage cannot repair stays in the
+margins (run 22). What still misses once the repair is routed and extracted
+is repaired in a second round on the routed layout (run 35), and our own
+script (``make capture-timing``) checks it on the final layout. An endpoint
+that the ECO stage cannot repair stays in the
 capture mask (``handoff/capture_mask.tsv``), and the test program masks its
 capture bit. The reason for each one left is given in the integration notes,
 section "Capture mask".
