@@ -335,6 +335,15 @@ runs that decided something are beside this file.
      - none at the route gate
      - 0
      - 31,582
+   * - 35 capture second round
+     - ``b6479d2``
+     - ECO stage with a second repair round; capture mask empty
+     - +15.8 (stage timing)
+     - 0
+     - +5.7 ps, every sign-off mode; capture +4.0 ps FF
+     - none
+     - 0
+     - 31,582
 
 Area is placed cell area plus macro area. Run 04 came before the lane's second
 hand-off register (179 more flops a lane), which run 05 adds; its ten failing
