@@ -3,7 +3,10 @@ name = "kinneret_eft_close_hold"
 design = "build/eco-close_hold/src/design.json"
 
 # The qualification change of the metal-only ECO stage on the base layout. Its design description
-# is written by make eco-patch-src from the patched copy, and its bench is the change's own.
+# is written by make eco-patch-src from the patched copy. Its bench is the copy's release testbench
+# with the change's own tests (hold, hold_reset) added by release_bench.patch, so the gate
+# simulation runs them on the ECO netlist and the workload and stream runs give the throughput
+# figures that the goals read.
 [files]
 synth = "build/eco-close_hold/synth/kinneret_eft.v"
 def = "build/eco-close_hold/route/eco.def"
@@ -18,8 +21,8 @@ reason = "a metal-only change: only V1 and M2 to M6 with their vias may change"
 # counts as an M1 change, while the M1 mask stays the same; the ECO stage's GDS comparison holds
 # the M1 mask and every cell layer.
 
-# The release's own bench, on the patched RTL, for coverage and mutants. Its cases come from the
-# patched model, whose STATUS mask takes in bit 25.
+# Every run of the release testbench, on the patched RTL, for coverage and mutants. Its cases come
+# from the patched model, whose STATUS mask leaves bit 25 out.
 [[extra_bench]]
 top = "eft_tb"
 files = ["tb/eft_tb.sv"]

@@ -53,7 +53,7 @@ because it keeps no pipeline timing. ``model.patch`` therefore takes bit 25
 out of the model's STATUS mask (``0x011FFF7F``) and carries the cases that
 ``model/gen_cases.py`` writes with it, in which only the 53 STATUS mask words
 change. The release cases in ``tests/cases`` stay as they are. HOLD itself is
-checked by the change's own testbench (``bench.patch``).
+checked by the change's own tests, ``hold`` and ``hold_reset``.
 
 Applying it
 -----------
@@ -89,6 +89,50 @@ design description of the copy points into it, with the testbench named in
 
 The copy and the synthesis are redone only when the content of their inputs
 changes.
+
+Testbenches
+-----------
+
+The tests ``hold`` and ``hold_reset`` exist twice, with the same steps:
+
+- ``close_hold_tb`` (``bench.patch``) is the ECO stage's own testbench. The
+  stage applies ``bench.patch`` alone and runs the two tests on the routed
+  ECO netlist and on the base netlist.
+- ``release_bench.patch`` adds them to the copy's ``tb/eft_tb.sv``, where
+  they use the release testbench's AHB, event, stall, reset and TAP tasks.
+
+``hold`` seeds a track in lane 0 and sends four batches at light load, which
+must leave HOLD clear. The output is then stalled until ``evt_ready`` stays
+low for 200 core cycles, and HOLD must read 1 within 40 hclk cycles. After
+the output drains it must still read 1. ``hold_reset`` does the same on lane
+1, expects every STATUS read after a core reset to show HOLD clear, then
+holds lane 0 without draining and expects a memory BIST run to clear it and
+to end done with no failure. The BIST run resets the core while lane 0 has
+a word on hold, so the release testbench's check of held words is off until
+the run has ended.
+
+The sign-off configuration (``signoff/kinneret_eft_close_hold.toml``) takes
+its design bench from ``bench.json``, and its goals read the throughput
+figures only from that bench. The figures come from the release testbench's
+``workload`` and ``stream`` runs. The design bench is therefore the copy's
+``eft_tb`` with four runs: ``hold``, ``hold_reset``, and ``workload`` and
+``stream`` with the copy's cases. The gate simulation runs all four on the
+synthesized and routed ECO netlists. The twelve release runs stay in the
+configuration as an extra bench for coverage and mutants.
+
+.. list-table:: Ported tests, RTL simulation
+   :header-rows: 1
+
+   * - Run
+     - Patched RTL
+     - Release RTL
+   * - ``hold``
+     - pass, 5,283 cycles
+     - fails: HOLD still 0 40 hclk cycles after the input was held back,
+       and 0 after the drain
+   * - ``hold_reset``
+     - pass, 10,907 cycles
+     - fails on HOLD in both lanes and before memory BIST
 
 What it must show
 -----------------

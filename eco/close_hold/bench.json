@@ -1,5 +1,10 @@
 {
-  "top": "close_hold_tb",
-  "files": ["tb/close_hold_tb.sv"],
-  "plusargs": ["+test=hold", "+test=hold_reset"]
+  "top": "eft_tb",
+  "files": ["tb/eft_tb.sv"],
+  "plusargs": [
+    "+test=hold",
+    "+test=hold_reset",
+    "+test=workload +case_dir=build/eco-close_hold/src/tests/cases",
+    "+test=stream +case_dir=build/eco-close_hold/src/tests/cases"
+  ]
 }
