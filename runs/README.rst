@@ -344,6 +344,43 @@ runs that decided something are beside this file.
      - none
      - 0
      - 31,582
+   * - 36 release 1.2
+     - ``b6479d2``
+     - clean build and full sign-off under the release bars, SIGNOFF PASS
+     - +32.8
+     - 0
+     - +5.4 ps, every mode
+     - none at the route gate
+     - 0
+     - 31,582
+   * - 37 close-hold ECO sign-off
+     - ``b6479d2``
+     - metal-only ECO on the final base and its whole sign-off, SIGNOFF FAIL
+       (goals, record)
+     - +32.8
+     - 0
+     - +5.4 ps, every mode
+     - none
+     - 0
+     - 31,582
+   * - 38 DRC draws
+     - layout of ``b6479d2``
+     - deck, seed 23 and seeds 101 to 112
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - no judged marker in 14 draws
+     - 31,582
+   * - 39 record
+     - layout of ``b6479d2``
+     - figure checks with ``--record``, all passed
+     - +32.8
+     - 0
+     - +5.4 ps, every mode
+     - none
+     - 0
+     - 31,582
 
 Area is placed cell area plus macro area. Run 04 came before the lane's second
 hand-off register (179 more flops a lane), which run 05 adds; its ten failing
