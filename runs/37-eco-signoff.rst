@@ -92,13 +92,14 @@ applicable (antenna, rebuilt, levels, faults):
   area, die and power goals passed (power 121.3 mW, on the change's own
   activity).
 - record ended in an error: ``runs/signoff.csv`` had no row for the configuration.
-  The row was written afterwards by a ``--record`` run of the checks that
-  give figures (run 39).
+  No ``--record`` run of this configuration was made.
 
 The throughput miss is a gap of the configuration, not a measured shortfall.
 The change adds one status bit, and nothing in it touches the event path,
 but no run here compares the base and the patched design's throughput, and
-no proof shows that every output but ``hrdata[25]`` is unchanged. A cure
-would be the change's tests in the release bench's own file, so that one
-design bench both measures throughput and runs the change's tests on the
-ECO netlist; that was not done.
+no proof shows that every output but ``hrdata[25]`` is unchanged. After this
+run the change's tests were added to the copy of the release testbench
+(``release_bench.patch``), which became the configuration's design bench
+with ``workload`` and ``stream``. ``--only lock,design,bench`` then passed
+with 1,000 events and 500 lane updates per kilocycle, and ``hold`` failed on
+the release RTL. The whole run was not repeated with that bench.
