@@ -22,6 +22,40 @@ FINAL_SPEF       = $(ECO_DIR)/7_eco.spef
 FINAL_GDS        = $(ECO_DIR)/7_eco.gds
 FINAL_DRC_REPORT = $(ECO_DIR)/7_eco_drc.rpt
 
+# LAYOUT SELECTION
+# REVISION names a metal-only revision of the base (eco/NAME, built by make eco-metal
+# ECO_NAME=NAME). The readers of the routed layout then take the revision's files, and write
+# their results under LAYOUT_BUILD. The revision is never rebuilt from here: LAYOUT only checks
+# that its stage has finished.
+REVISION ?=
+ifneq ($(REVISION),)
+REVISION_ROUTE   = $(abspath build/eco-$(REVISION))/route
+FINAL_DB         = $(REVISION_ROUTE)/eco.odb
+FINAL_DEF        = $(REVISION_ROUTE)/eco.def
+FINAL_NETLIST_V  = $(REVISION_ROUTE)/eco.v
+FINAL_SPEF       = $(REVISION_ROUTE)/eco.spef
+FINAL_GDS        = $(REVISION_ROUTE)/eco.gds
+FINAL_DRC_REPORT = $(REVISION_ROUTE)/eco_drc.rpt
+LAYOUT_BUILD     = build/rev-$(REVISION)
+LAYOUT           = revision-layout
+
+# The base's timing ECO writes the FINAL files, so it must not run with them pointing here.
+$(ECO_DIR)/eco.log: revision-base-guard
+.PHONY: revision-base-guard
+revision-base-guard:
+	@echo "the base layout is built without REVISION"; exit 1
+else
+LAYOUT_BUILD     = build
+LAYOUT           = final
+endif
+
+.PHONY: revision-layout
+revision-layout:
+	@test -n "$(REVISION)" || { echo "revision-layout: REVISION is empty"; exit 1; }
+	@for file in eco_route.log eco.odb eco.def eco.v eco.spef eco.gds; do \
+	  test -s $(REVISION_ROUTE)/$$file || { echo "revision-layout: no $(REVISION_ROUTE)/$$file (make eco-metal ECO_NAME=$(REVISION))"; exit 1; }; \
+	done
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_HOOKS)/config.mk \
 	WORK_HOME=$(abspath $(FLOW_BUILD)) \
@@ -197,10 +231,10 @@ gds: route
 # differs, and by a rename, so that a reader of an unchanged or open file is not disturbed.
 .PHONY: final
 final: eco
-	@cmp -s $(FINAL_DEF) $(FLOW_BUILD)/final.def || \
-	  { cp $(FINAL_DEF) $(FLOW_BUILD)/final.def.new && mv $(FLOW_BUILD)/final.def.new $(FLOW_BUILD)/final.def; }
-	@cmp -s $(FINAL_GDS) $(FLOW_BUILD)/final.gds || \
-	  { cp $(FINAL_GDS) $(FLOW_BUILD)/final.gds.new && mv $(FLOW_BUILD)/final.gds.new $(FLOW_BUILD)/final.gds; }
+	@cmp -s $(ECO_DIR)/7_eco.def $(FLOW_BUILD)/final.def || \
+	  { cp $(ECO_DIR)/7_eco.def $(FLOW_BUILD)/final.def.new && mv $(FLOW_BUILD)/final.def.new $(FLOW_BUILD)/final.def; }
+	@cmp -s $(ECO_DIR)/7_eco.gds $(FLOW_BUILD)/final.gds || \
+	  { cp $(ECO_DIR)/7_eco.gds $(FLOW_BUILD)/final.gds.new && mv $(FLOW_BUILD)/final.gds.new $(FLOW_BUILD)/final.gds; }
 
 # CLOCK CHECK
 # Skew, stagger and bank clock arrival on the final database, with both corners' parasitics.
