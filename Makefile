@@ -74,16 +74,31 @@ REPORT_CHECKS = worst-paths ir-maps
 own-checks: final
 	$(MAKE) -k $(OWN_CHECKS) $(OWN_SELFTESTS)
 
-# Full sign-off of the routed block, then the own checks. It runs outside CI.
+# Full sign-off of the base, then its own checks. The metal-only revision is built on that base
+# and signed off beside it, with its own checks run on its layout. Each has its own --out.
+# Two runs that write the record must not overlap, since both rewrite runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: final power-sources chain-order spare-table
+REVISION_NAME ?= close_hold
+.PHONY: signoff-base signoff-revision
+
+signoff: final
+	$(MAKE) $(if $(findstring --record,$(SIGNOFF_FLAGS)),,-j 2) signoff-base signoff-revision
+
+signoff-base: final power-sources chain-order spare-table
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/kinneret_eft.toml --out build/signoff-full
 	$(MAKE) own-checks
 	$(MAKE) -k $(REPORT_CHECKS) $(addsuffix -selftest,$(REPORT_CHECKS))
 
-# A release is the full sign-off with the release bars, under which an open item fails and the
-# figures must lie within 2% of runs/signoff.csv. A run that writes the record is one of its own
-# (make signoff SIGNOFF_FLAGS=--record).
+signoff-revision: final
+	$(MAKE) eco-metal ECO_NAME=$(REVISION_NAME)
+	$(MAKE) chain-order spare-table REVISION=$(REVISION_NAME)
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/kinneret_eft_$(REVISION_NAME).toml --out build/signoff-$(REVISION_NAME)
+	$(MAKE) own-checks REVISION=$(REVISION_NAME)
+	$(MAKE) -k $(REPORT_CHECKS) $(addsuffix -selftest,$(REPORT_CHECKS)) REVISION=$(REVISION_NAME)
+
+# A release is the full sign-off of both with the release bars, under which an open item fails
+# and the figures must lie within 2% of runs/signoff.csv. A run that writes the record is one of
+# its own (make signoff SIGNOFF_FLAGS=--record).
 .PHONY: release
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
@@ -111,9 +126,23 @@ model-test:
 	python3 -m unittest model.test_model
 
 # CONTINUOUS INTEGRATION
-ci: tools-check model-test scan-proof scan-proof-selftest function equiv check-floorplan check-floorplan-selftest \
+# The revision's design bench, on the patched RTL, runs beside the rest, which goes one step at a
+# time because several steps call make on the same layout build.
+.PHONY: ci-serial ci-checks revision-bench
+ci:
+	$(MAKE) -j 2 ci-serial revision-bench
+	@echo "ci: all checks passed"
+
+ci-serial:
+	$(MAKE) -j 1 ci-checks
+
+revision-bench:
+	$(MAKE) eco-patch-src ECO_NAME=$(REVISION_NAME)
+	signoff run -j $(SIGNOFF_JOBS) signoff/kinneret_eft_$(REVISION_NAME).toml --only lock,design,bench \
+	  --out build/signoff-$(REVISION_NAME)-bench
+
+ci-checks: tools-check model-test scan-proof scan-proof-selftest function equiv check-floorplan check-floorplan-selftest \
     early route-check route-check-selftest m7-bands m7-bands-selftest equiv-routed chain-order chain-order-selftest \
     check-clocks check-clocks-selftest chain-flush chain-flush-selftest mbist-netlist mbist-netlist-selftest \
     reset-four-state reset-four-state-selftest capture-timing capture-timing-selftest handoff-check handoff-check-selftest \
     test-pin-settle test-pin-settle-selftest spare-reach spare-reach-selftest
-	@echo "ci: all checks passed"

@@ -21,6 +21,29 @@ reason = "a metal-only change: only V1 and M2 to M6 with their vias may change"
 # counts as an M1 change, while the M1 mask stays the same; the ECO stage's GDS comparison holds
 # the M1 mask and every cell layer.
 
+# METAL-ONLY TARGETS
+# The revision adds, removes, resizes and moves no cell, and routes again at most the nets whose
+# pins its edit changes: 118 in the change's plan (build/eco-close_hold/map/touched_nets.txt).
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 118
+
 # Every run of the release testbench, on the patched RTL, for coverage and mutants. Its cases come
 # from the patched model, whose STATUS mask leaves bit 25 out.
 [[extra_bench]]
