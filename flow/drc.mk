@@ -4,12 +4,21 @@
 # and is run again only when the final layout, the sign-off configuration or its seed changes.
 # Release 1.0 needed 14 draws of 107 windows for 95% of the die: the default draw, seed 23 and
 # seeds 101 to 112.
-DRC_DRAWS_DIR ?= build/drc-draws
+DRC_DRAWS_DIR ?= $(LAYOUT_BUILD)/drc-draws
 DRC_SEEDS     ?= default 23 $(shell seq 101 112)
 DRC_JOBS      ?= $(SIGNOFF_JOBS)
 DRC_DRAW_DIRS  = $(foreach seed,$(DRC_SEEDS),$(DRC_DRAWS_DIR)/$(if $(filter default,$(seed)),default,s$(seed)))
-DRC_INPUTS     = build/flow/final.def build/flow/final.gds signoff/kinneret_eft.toml signoff/kinneret_eft.limits.toml \
-	signoff/kinneret_eft.common.toml signoff/power_sources.toml design.json
+DRC_SHARED     = signoff/kinneret_eft.limits.toml signoff/kinneret_eft.common.toml signoff/power_sources.toml
+
+# A revision's draws read its own configuration, but are redone only when its layout or the
+# shared settings change, since its goals, benches and tables do not reach the deck.
+ifeq ($(REVISION),)
+DRC_CONFIG     = signoff/kinneret_eft.toml
+DRC_INPUTS     = build/flow/final.def build/flow/final.gds signoff/kinneret_eft.toml $(DRC_SHARED) design.json
+else
+DRC_CONFIG     = signoff/kinneret_eft_$(REVISION).toml
+DRC_INPUTS     = $(FINAL_DEF) $(FINAL_GDS) $(DRC_SHARED)
+endif
 
 .PHONY: drc-draws drc-draws-table drc-draws-selftest
 drc-draws: $(addsuffix .sha256,$(DRC_DRAW_DIRS))
@@ -20,12 +29,12 @@ drc-draws-table:
 
 # A draw with judged markers still writes its report, which the table then fails on. A draw that
 # writes none fails here.
-$(DRC_DRAWS_DIR)/%.sha256: final FORCE
+$(DRC_DRAWS_DIR)/%.sha256: $(LAYOUT) FORCE
 	@mkdir -p $(DRC_DRAWS_DIR)
 	@{ echo "seed $*"; sha256sum $(DRC_INPUTS); } > $@.new
 	@if cmp -s $@.new $@ && test -f $(DRC_DRAWS_DIR)/$*/report.json; then rm $@.new; else \
 	  rm -f $@; echo "drc draw $* in $(DRC_DRAWS_DIR)/$*"; \
-	  signoff run -j $(DRC_JOBS) signoff/kinneret_eft.toml --only drc $(if $(filter default,$*),,--seed $(*:s%=%)) \
+	  signoff run -j $(DRC_JOBS) $(DRC_CONFIG) --only drc $(if $(filter default,$*),,--seed $(*:s%=%)) \
 	    --out $(DRC_DRAWS_DIR)/$* > $(DRC_DRAWS_DIR)/$*.log 2>&1; \
 	  tail -n 3 $(DRC_DRAWS_DIR)/$*.log; \
 	  test -f $(DRC_DRAWS_DIR)/$*/report.json || { echo "drc draw $*: no report"; exit 1; }; \
