@@ -1,0 +1,267 @@
+Kinneret-EFT release notes
+==========================
+
+Every release of Kinneret-EFT is the same flat block, ``kinneret_eft``, on
+release 1.0's outline, pins, macros and M7 bands, so the abstract that the top
+received with release 1.0 is still valid. A release is built by ``make
+release`` from a clean checkout of its build commit with an empty build
+folder, and is signed off by its release run, which must end in SIGNOFF PASS
+under the release bars with every own check and its bad case passing after
+it. Figures come from that run unless another run is named. Figures that
+rest on the macros' typical-only views and fake layouts are estimates.
+
+.. list-table:: Releases
+   :header-rows: 1
+
+   * - Release
+     - Build commit
+     - Layout
+     - Release run
+     - Change
+   * - 1.3
+     - ``—``
+     - base of ``b6479d2``, close-hold revision on V1 to V5 and M2 to M6
+     - run —
+     - HOLD status bit (STATUS bit 25) as a metal-only revision of 1.2
+   * - 1.2
+     - ``61a5105``
+     - ``b6479d2``
+     - run 36
+     - spare cells, metal-only ECO stage, clock trim after routing
+   * - 1.1
+     - ``ff135ef``
+     - ``146241f``
+     - run 28
+     - clock gating, pins placed from release 1.0's abstract
+   * - 1.0
+     - ``36a245d``
+     - ``69a5b6a``
+     - run 18
+     - first release
+
+The build commit is the commit to check out. The layout commit is the last
+one that changes what the layout build reads, so every later commit up to
+the build commit rebuilds the same routed DEF.
+
+.. list-table:: Main figures of each release run
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 (run 18)
+     - 1.1 (run 28)
+     - 1.2 (run 36)
+     - 1.3 (run —)
+   * - Worst setup, every mode and corner
+     - +35.4 ps
+     - +29.0 ps
+     - +32.8 ps
+     - —
+   * - Worst hold, every mode and corner
+     - +3.4 ps
+     - +6.0 ps
+     - +5.4 ps
+     - —
+   * - Power at SS, workload run (estimate)
+     - 141.2 mW
+     - 128.2 mW
+     - 128.6 mW
+     - —
+   * - Cell area, placed and routed
+     - 18,453.8 um2
+     - 17,264.5 um2
+     - 17,447.8 um2
+     - —
+   * - Synthesized cells
+     - 105,256
+     - 92,214
+     - 92,214
+     - —
+   * - Static IR drop, func, VDD and VSS (estimate)
+     - 2.25%, 1.92%
+     - 2.14%, 1.61%
+     - 2.14%, 1.61%
+     - —
+   * - Static IR drop, shift, VDD and VSS (estimate)
+     - 0.45%, 0.49%
+     - 0.49%, 0.44%
+     - 0.51%, 0.44%
+     - —
+   * - core_clk skew, SS and FF
+     - 32.4 ps, 33.6 ps
+     - 43.5 ps, 34.1 ps
+     - 48.6 ps, 33.0 ps
+     - —
+   * - Hold-buffer area, func and shift
+     - 1.92%, 1.76%
+     - 2.35%, 2.20%
+     - 2.19%, 2.01%
+     - —
+   * - SLVT share of logic cells
+     - 3.8%
+     - 3.4%
+     - 3.5%
+     - —
+   * - Scan chains
+     - 16 of 1,541 to 1,542
+     - 16 of 1,541 to 1,542
+     - 16 of 1,551 to 1,552
+     - —
+   * - Capture mask
+     - nine hold misses (run 15)
+     - empty
+     - empty
+     - —
+   * - Hand-off check
+     - 31 of 31
+     - 32 of 32
+     - 37 of 37
+     - —
+
+Coverage (99.64% of lines, 97.20% of branches) and the default draw of
+mutants (30 of 30, 18 of 20 in control logic, survivors 94 and 95 argued in
+run 12) are the same in releases 1.0 to 1.2, whose RTL has not changed since
+commit ``26914cf``.
+
+Release 1.3
+-----------
+
+Release 1.3 adds the HOLD status bit to release 1.2 as a metal-only
+revision. HOLD is STATUS (0x028) bit 25, a sticky bit that is set in any
+core clock cycle in which the hazard unit of either lane holds batch closes,
+and is cleared by the core functional reset. Its text in the specification,
+the RTL and the tests are kept as patches in ``eco/close_hold/``. The base's
+RTL, scripts and masks stay those of release 1.2.
+
+- The change takes 63 spare cells: 5 flops for the five new registers and
+  58 gates (NOR2 15, NAND2 11, OAI21 9, BUFx4 9, AOI21 6, INV 6, AO22 2).
+  They lie in the AHB slave (18), lane 0 (22), lane 1 (9) and the hazard
+  units of lane 0 (12) and lane 1 (2).
+- No cell is added, removed, resized or moved. The masks that change are M2
+  to M6 and V1 to V5. M1, every cell layer, V6 and the layers above compare
+  equal to release 1.2's.
+- The cluster ``spare_ahb_4`` is barred for this change
+  (``eco/close_hold/spares_barred.tsv``), after an M2 end-of-line conflict at
+  its flop that three reroutes could not clear (run 32).
+
+The build now signs off both layouts. ``make signoff`` and ``make release``
+build the base and sign it off with ``signoff/kinneret_eft.toml`` (output in
+``build/signoff-full``) followed by its own checks. Beside it they run ``make
+eco-metal ECO_NAME=close_hold`` on that base and sign the revision off with
+``signoff/kinneret_eft_close_hold.toml`` (output in
+``build/signoff-close_hold``), followed by the own checks with
+``REVISION=close_hold``, whose results go under ``build/rev-close_hold``.
+A run with ``--record`` signs the two off one after the other, because both
+rewrite ``runs/signoff.csv``. CI also runs the revision's design bench on
+the patched RTL. How a change goes in, and what the revision's configuration
+holds, is described in the integration notes, section "Metal-only ECO".
+
+Before this release the change had been through the stage twice. On release
+1.2's final base (run 37) the stage took 723 s, took the same 63 spares, and
+routed 117 of 118 touched nets again with no router violation. The whole
+sign-off of the revision ended in SIGNOFF FAIL with 28 checks passed, among
+them frozen (12 of 12), crossings, equiv and rtl against the patched design,
+gatesim and slack (63 of 63). Two checks failed:
+
+- goals had no throughput figure, because the design bench was the change's
+  own and measures none;
+- record had no row for the configuration in ``runs/signoff.csv``.
+
+After that run the change's tests were added to the copy of the release
+testbench (``eco/close_hold/release_bench.patch``), which is now the
+configuration's design bench with ``workload`` and ``stream``. The design
+and bench checks then passed with 1,000 events and 500 lane updates per
+kilocycle, and ``hold`` failed on the release RTL. The whole sign-off of the
+revision was not run again with that bench before this release was prepared.
+
+Release run: run —, commit ``—``. Base: SIGNOFF —. Revision: SIGNOFF —. Own
+checks on the revision: —. Record run of the revision's configuration:
+run —.
+
+To rebuild it: ``git checkout — && make release``.
+
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to the base layers and a metal-only ECO stage
+that maps a functional change onto them (specification, section "Spare cells
+and metal-only ECO").
+
+- 152 clusters of 15 spare cells (2,280 cells, 212.8 um2, 1.23% of cell
+  area), placed among the registers of eleven regions. Every register has a
+  spare of each kind within 23.8 um (run 30). The spare flops stand in the
+  scan chains.
+- The routed clock tree is trimmed after routing, which brings core_clk skew
+  from 56.5 to 48.6 ps at SS (run 31).
+- A second round of the ECO stage's repair on the routed layout mends what
+  the first round leaves, so the capture mask is empty (run 35).
+- ``make eco-metal`` takes a change from patches to a timed, streamed and
+  checked metal-only layout. It was qualified on the close-hold change, which
+  this release does not carry (run 32).
+
+Release run 36 was ``make release`` from a clean clone of ``b6479d2`` with
+an empty build folder. It ended in SIGNOFF PASS under the release bars, with
+30 checks passed (the lock check among them), four not applicable (frozen,
+antenna, levels, faults) and nothing open. Every figure lay within 2% of
+``runs/signoff.csv``. Every own check with its bad case, the worst-path
+tables and the IR maps passed after it in the same build. Run 34 had signed
+off an earlier layout of this release (``88d1f3c``), which left one capture
+bit masked. The DRC draws beyond the default one ran in the development build
+(run 38: 14 draws, 95.7% of the die by expectation, no judged marker), and
+the record run after the release is run 39.
+
+The build commit ``61a5105`` follows ``b6479d2`` with records, documents and
+the close-hold change's tests and configuration only. Its ``make release``
+signs off the base alone. To rebuild it: ``git checkout 61a5105 && make
+release``.
+
+What stayed open in release 1.2:
+
+- The plan's 1.5% of cell area for spares did not fit the cell-area goal
+  once the spare flops' tree and hold cells were counted. 1.23% does (run
+  30).
+- The clock trim leaves 1.4 ps under the 50 ps aim at SS. It only swaps cell
+  flavours and stops when the ends of the spread have none left (run 31).
+- The ECO stage's mapping is not a proof. The cut rests on simulation
+  signatures, and only the equivalence of the routed result decides. It took
+  30 patched-netlist cells and 63 spares for a change that a hand edit would
+  make smaller, because the base has no net for the hazard unit's close hold
+  (run 32).
+- The close-hold change was not signed off (run 37, above).
+
+Release 1.1
+-----------
+
+Release 1.1 gates the clocks of the registers that hold (412 clock gates,
+specification, section "Clock gating"), and is placed and routed again on
+release 1.0's outline. Power fell from 141.2 to 128.2 mW and cell area from
+18,453.8 to 17,264.5 um2. Every signal pin is placed from release 1.0's
+abstract table, so the abstract equals release 1.0's in all 339 items. The
+ECO stage after routing repairs capture hold, and the capture mask is empty.
+The hazard and random cases of the testbench now share one run, which freed
+a run for a stuck-at-1 fault in a record macro (run 26).
+
+Release run 28 built a clean clone of ``91a9c32`` with ``make final
+power-sources chain-order``, fast-forwarded the clone to ``c0d677d`` (which
+changes nothing the build reads), and ran ``make release``. It ended in
+SIGNOFF PASS, 30 checks passed and four not applicable, and every own check
+with its bad case passed after it. Its DRC check read the default draw only.
+Run 25 had signed off the same layout with the stuck-at-1 run outside the
+design's bench. The test-pin settling check was added after run 28 (commit
+``0d61845``) and ran on the same layout (run 29).
+
+To rebuild it: ``git checkout ff135ef && make release``.
+
+Release 1.0
+-----------
+
+Release 1.0 is the first signed-off block, at LANES = 2 with 14 macros, with
+its RTL frozen at commit ``26914cf`` (run 10). Release run 18 was ``make
+release`` from a clean clone of ``36a245d`` with an empty build folder. It
+ended in SIGNOFF PASS under the release bars, 30 checks passed and four not
+applicable (frozen, antenna, levels, faults), and every own check with its
+bad case passed. The whole make took 93 minutes. The ECO stage found nothing
+to repair, and every sign-off figure equals those of runs 10, 11 and 17.
+Capture was timed by our own script with nine hold misses of at most 3.64 ps
+at FF masked (run 15). The record was written by run 19.
+
+To rebuild it: ``git checkout 36a245d && make release``.
