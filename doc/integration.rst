@@ -15,6 +15,117 @@ figure comes from the routed layout of commit ``69a5b6a``
 port does is given in the interface note, and the function in the
 specification. Neither is repeated here.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with one functional change made on metal alone.
+The HOLD bit, STATUS (0x028) bit 25, reads 1 once the hazard unit of either
+lane has held batch closes, and is cleared by the core functional reset,
+which a memory BIST run also applies. In release 1.2 the bit is reserved and
+reads 0. The change goes in as described under Metal-only ECO below. For the
+top, the changes are these:
+
+- No pin and no abstract change. The revision changes M2 to M6 and V1 to V5
+  inside the block, adds, removes, resizes and moves no cell, and leaves the
+  pins, the M7 bands and the M8 and M9 grid as they are. The revision's
+  sign-off holds the pins, their order and the outline against release 1.2's
+  final DEF, and ``make handoff-check REVISION=close_hold`` compares its
+  abstract with release 1.0's table: —. The top keeps the abstract it has.
+- The hand-off views are written again from the revision (``make handoff
+  REVISION=close_hold``, in ``build/rev-close_hold/handoff/``). The GDS, the
+  routed netlist, the SPEF and the three Liberty models change and are
+  handed over again. The abstract does not change.
+- At the ports only ``hrdata[25]`` changes function. Against the patched
+  RTL, release 1.2's synthesized netlist was proved equal at every other
+  output and macro pin.
+- Software that checked STATUS bit 25 as a reserved 0 must now accept HOLD
+  there.
+
+The models give ``hrdata[25]`` two arcs from the rising edge of ``hclk``,
+like every other ``hrdata`` bit. The table gives both, each as the larger
+of rise and fall, read from the model's tables at zero clock transition and
+4 fF. In release 1.2 the latest arc of any ``hrdata`` bit is
+``hrdata[19]``'s, 753.6 ps at SS, 501.6 ps at TT and 363.1 ps at FF.
+
+.. list-table:: ``hrdata[25]`` from ``hclk`` in the Liberty models (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Release 1.2, early arc
+     - Release 1.2, late arc
+     - Release 1.3, early arc
+     - Release 1.3, late arc
+   * - SS
+     - 401.7
+     - 743.7
+     - —
+     - —
+   * - TT
+     - 268.9
+     - 495.3
+     - —
+     - —
+   * - FF
+     - 194.8
+     - 357.6
+     - —
+     - —
+
+Release 1.2's figures come from ``make handoff`` on the layout of
+``b6479d2``. In the revision's sign-off, ``hrdata[25]`` keeps — ps of setup
+at SS and — ps of hold at FF within its 1.8 ns budget.
+
+The change uses 63 spares: 5 flops and 58 gates (NOR2 15, NAND2 11, OAI21 9,
+BUFx4 9, AOI21 6, INV 6, AO22 2). By region, the AHB slave takes 18, lane 0
+22, lane 1 9, and the hazard units of lanes 0 and 1 take 12 and 2. The flops
+hold the five new registers and keep their spare names, clock groups and
+chain positions:
+
+.. list-table:: Spare flops in use
+   :header-rows: 1
+
+   * - Register
+     - Spare
+     - Clock
+     - Chain
+     - Position
+   * - ``g_lane[0].u_lane.u_hazard.close_held``
+     - ``spare_hazard0_6_flop``
+     - G0
+     - 4
+     - 530
+   * - ``g_lane[1].u_lane.u_hazard.close_held``
+     - ``spare_hazard1_0_flop``
+     - G1
+     - 12
+     - 1,545
+   * - ``u_ahb.snap_bus[46]``
+     - ``spare_ahb_7_flop``
+     - G0
+     - 6
+     - 1,103
+   * - ``u_ahb.snap_fields[14]``
+     - ``spare_ahb_3_flop``
+     - H
+     - 2
+     - 1,246
+   * - ``u_ahb.status_hold``
+     - ``spare_ahb_8_flop``
+     - H
+     - 2
+     - 1,233
+
+The assignment is the ECO stage's (``build/eco-close_hold/map/``), and chain
+and position are those of the chain-order description. The revision's spare
+table, ``handoff/close_hold/—``, marks the 63 as used, and the other 2,217
+stay free for a later change.
+
+Chain lengths and the shift of every chain are unchanged. Note that a free
+spare flop has its D input tied low, so a test pattern of release 1.2
+expects 0 after capture at these five positions. In release 1.3 they capture
+logic, so capture patterns must be generated again from the revision's
+netlist. The revision's capture mask is —.
+
 Release 1.2
 -----------
 
@@ -1232,3 +1343,90 @@ the repository. Every difference is printed, and the check fails unless the
 pin, obstruction layer or outline is listed with a reason in
 ``handoff/abstract_changes.tsv``. A listed item that no longer differs fails
 too.
+
+Metal-only ECO
+--------------
+
+From release 1.2 a functional change can be made on the base layout with the
+spare cells alone, so that only metal and via masks are new. The frozen
+design's RTL and scripts stay as they are, and make still rebuilds the base.
+The spare table (``handoff/spares.tsv``) is the ECO team's view of what is
+free, and ``make handoff-check`` holds the routed block to it.
+
+A change named NAME is kept in ``eco/NAME/``:
+
+- ``rtl.patch``, with the RTL change and its text in the specification,
+  and further patches for the model, the tests and the testbench;
+- ``bench.json``, which names the testbench of the revision's sign-off;
+- ``spares_barred.tsv``, the spares that the change may not use, each with
+  its reason;
+- a README with the change's reason, its tests and its results.
+
+``make eco-metal ECO_NAME=NAME`` takes the change from these patches to a
+timed, streamed and checked metal-only layout in ``build/eco-NAME/route/``.
+The steps run one after another, and each step's wall time and the total
+are written to ``build/eco-NAME/stage.log``:
+
+#. ``rtl.patch`` and then every other patch in name order are applied to a
+   copy of ``rtl/``, ``tb/``, ``tests/``, ``doc/``, ``model/`` and
+   ``design.json``, with no fuzz, and the copy is synthesized as the base
+   is.
+#. The changed compare points are found by simulation signatures. The patch
+   is cut at nets that the base already has, mapped onto the spare masters
+   and assigned to free spares of the endpoints' units, and the edit is
+   screened on the base database.
+#. The edit is applied to the base's final database, where a moved, added or
+   resized cell stops the stage. Only the touched nets are routed again, on
+   M2 to M6, with every other net held. A router violation sends the nets
+   that it names through a new global and detailed route, up to three times.
+#. Connections and every other net are checked, and the layout is
+   extracted, streamed to GDS as a variant of its own, compared with the
+   base GDS layer by layer, checked against the M7 bands and timed in every
+   mode and in capture at SS and FF. Each of these stops the stage on a
+   fault.
+#. The routed netlist is proved equal to the patched RTL, and the change's
+   own testbench runs on the ECO netlist and on the base netlist.
+
+The revision is signed off with its own configuration,
+``signoff/kinneret_eft_NAME.toml``, and its own ``--out``. It includes the
+same locked limits as the base and adds the following:
+
+- The design is the patched copy. Its design bench is the copy's release
+  testbench with the change's tests, run with ``workload`` and ``stream`` so
+  that the throughput goals get their figures. The twelve release runs stand
+  as an extra bench for coverage and mutants.
+- A ``[frozen]`` table against the base's final DEF holds the base layers,
+  placement, clock tree, pins, pin order and outline, and the layers V6 to
+  M9.
+- Goals of a metal-only change: no cell added, removed, resized or moved,
+  and at most the touched nets of the change's plan routed again (118 for
+  close_hold).
+- A crossing entry for each spare flop that becomes a crossing register,
+  because the flop keeps its spare name (``spare_ahb_7_flop`` for
+  close_hold).
+
+.. list-table:: What holds the base in a revision
+   :header-rows: 1
+
+   * - Item
+     - Held by
+   * - Cell layers and M1
+     - the ECO stage's GDS comparison with the base
+   * - V6 to M9, placement, clock tree, pins, pin order, outline
+     - the sign-off frozen check against the base's final DEF
+   * - No cell added, removed, resized or moved
+     - the ECO stage's edit, and the goals of the revision's sign-off
+   * - No signal of ours on M7 inside a band
+     - the ECO stage's M7 band check
+
+M1 is not in the frozen table. A new V1 via lands on M1 inside the cell's
+own pin, and the frozen check counts each such landing as an M1 change (115
+on the first run of close_hold) although the M1 mask does not change. M1 is
+therefore held by the stage's GDS comparison rather than by the sign-off
+command, and this stays a known gap of the sign-off's frozen check.
+
+With ``REVISION=NAME`` the own checks, the chain-order description, the
+spare table and the hand-off views read the revision's routed files and
+write their results under ``build/rev-NAME/``. ``make signoff`` and ``make
+release`` do all of this for close_hold beside the base (the release notes,
+section "Release 1.3").
