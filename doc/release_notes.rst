@@ -160,7 +160,8 @@ Before this release the change had been through the stage twice. On release
 routed 117 of 118 touched nets again with no router violation. The whole
 sign-off of the revision ended in SIGNOFF FAIL with 28 checks passed, among
 them frozen (12 of 12), crossings, equiv and rtl against the patched design,
-gatesim and slack (63 of 63). Two checks failed:
+gatesim, slack (63 of 63), clocks and the default DRC draw. Two checks
+failed:
 
 - goals had no throughput figure, because the design bench was the change's
   own and measures none;
@@ -171,7 +172,9 @@ testbench (``eco/close_hold/release_bench.patch``), which is now the
 configuration's design bench with ``workload`` and ``stream``. The design
 and bench checks then passed with 1,000 events and 500 lane updates per
 kilocycle, and ``hold`` failed on the release RTL. The whole sign-off of the
-revision was not run again with that bench before this release was prepared.
+revision was not run again with that bench before this release was prepared,
+so the gate simulation of that bench on the ECO netlists has not run, and the
+revision's configuration still has no row in ``runs/signoff.csv``.
 
 Release run: run —, commit ``—``. Base: SIGNOFF —. Revision: SIGNOFF —. Own
 checks on the revision: —. Record run of the revision's configuration:
@@ -196,10 +199,17 @@ and metal-only ECO").
   the first round leaves, so the capture mask is empty (run 35).
 - ``make eco-metal`` takes a change from patches to a timed, streamed and
   checked metal-only layout. It was qualified on the close-hold change, which
-  this release does not carry (run 32).
+  this release does not carry (run 32, on the earlier base of ``88d1f3c``).
+  In 955 s it used 63 spares, added no cell and routed M2 to M6 with no
+  violation. Every sign-off mode kept positive slack, core_clk skew stayed
+  at 48.6 ps at SS (32.5 ps at FF), the routed netlist was proved equal to
+  the patched RTL, and the change's bench passed on the ECO netlist and
+  failed on the base's.
 
-Release run 36 was ``make release`` from a clean clone of ``b6479d2`` with
-an empty build folder. It ended in SIGNOFF PASS under the release bars, with
+Power at SS on the workload run is 128.6 mW, of which the macros draw 99.7,
+the registers 15.1, the clock tree and gates 7.8 and the other logic 6.0
+(estimate). Release run 36 was ``make release`` from a clean clone of
+``b6479d2`` with an empty build folder. It ended in SIGNOFF PASS under the release bars, with
 30 checks passed (the lock check among them), four not applicable (frozen,
 antenna, levels, faults) and nothing open. Every figure lay within 2% of
 ``runs/signoff.csv``. Every own check with its bad case, the worst-path
