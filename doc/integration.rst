@@ -34,7 +34,7 @@ top, the changes are these:
 - The hand-off views are written again from the revision (``make handoff
   REVISION=close_hold``, in ``build/rev-close_hold/handoff/``). The GDS, the
   routed netlist, the SPEF and the three Liberty models change and are
-  handed over again. The abstract does not change.
+  handed over again.
 - At the ports only ``hrdata[25]`` changes function. Against the patched
   RTL, release 1.2's synthesized netlist was proved equal at every other
   output and macro pin.
@@ -44,17 +44,17 @@ top, the changes are these:
 The models give ``hrdata[25]`` two arcs from the rising edge of ``hclk``,
 like every other ``hrdata`` bit. The table gives both, each as the larger
 of rise and fall, read from the model's tables at zero clock transition and
-4 fF. In release 1.2 the latest arc of any ``hrdata`` bit is
+4 fF. In release 1.2 the longest arc of any ``hrdata`` bit is
 ``hrdata[19]``'s, 753.6 ps at SS, 501.6 ps at TT and 363.1 ps at FF.
 
 .. list-table:: ``hrdata[25]`` from ``hclk`` in the Liberty models (ps)
    :header-rows: 1
 
    * - Corner
-     - Release 1.2, early arc
-     - Release 1.2, late arc
-     - Release 1.3, early arc
-     - Release 1.3, late arc
+     - Release 1.2, shorter arc
+     - Release 1.2, longer arc
+     - Release 1.3, shorter arc
+     - Release 1.3, longer arc
    * - SS
      - 401.7
      - 743.7
@@ -120,7 +120,7 @@ and position are those of the chain-order description. The revision's spare
 table, ``handoff/close_hold/—``, marks the 63 as used, and the other 2,217
 stay free for a later change.
 
-Chain lengths and the shift of every chain are unchanged. Note that a free
+The chains keep their cells, so their lengths are unchanged. Note that a free
 spare flop has its D input tied low, so a test pattern of release 1.2
 expects 0 after capture at these five positions. In release 1.3 they capture
 logic, so capture patterns must be generated again from the revision's

@@ -138,7 +138,7 @@ RTL, scripts and masks stay those of release 1.2.
   units of lane 0 (12) and lane 1 (2).
 - No cell is added, removed, resized or moved. The masks that change are M2
   to M6 and V1 to V5. M1, every cell layer, V6 and the layers above compare
-  equal to release 1.2's.
+  equal to release 1.2's (run 37).
 - The cluster ``spare_ahb_4`` is barred for this change
   (``eco/close_hold/spares_barred.tsv``), after an M2 end-of-line conflict at
   its flop that three reroutes could not clear (run 32).
@@ -155,9 +155,10 @@ rewrite ``runs/signoff.csv``. CI also runs the revision's design bench on
 the patched RTL. How a change goes in, and what the revision's configuration
 holds, is described in the integration notes, section "Metal-only ECO".
 
-Before this release the change had been through the stage twice. On release
-1.2's final base (run 37) the stage took 723 s, took the same 63 spares, and
-routed 117 of 118 touched nets again with no router violation. The whole
+Before this release the change went through the stage on release 1.2's
+final base (run 37), after its qualification on an earlier base (run 32). The
+stage took 723 s, took the same 63 spares, and routed 117 of 118 touched nets
+again with no router violation. The whole
 sign-off of the revision ended in SIGNOFF FAIL with 28 checks passed, among
 them frozen (12 of 12), crossings, equiv and rtl against the patched design,
 gatesim, slack (63 of 63), clocks and the default DRC draw. Two checks
@@ -209,9 +210,9 @@ and metal-only ECO").
 Power at SS on the workload run is 128.6 mW, of which the macros draw 99.7,
 the registers 15.1, the clock tree and gates 7.8 and the other logic 6.0
 (estimate). Release run 36 was ``make release`` from a clean clone of
-``b6479d2`` with an empty build folder. It ended in SIGNOFF PASS under the release bars, with
-30 checks passed (the lock check among them), four not applicable (frozen,
-antenna, levels, faults) and nothing open. Every figure lay within 2% of
+``b6479d2`` with an empty build folder. It ended in SIGNOFF PASS under the
+release bars, with 30 checks passed (the lock check among them), four not
+applicable (frozen, antenna, levels, faults) and nothing open. Every figure lay within 2% of
 ``runs/signoff.csv``. Every own check with its bad case, the worst-path
 tables and the IR maps passed after it in the same build. Run 34 had signed
 off an earlier layout of this release (``88d1f3c``), which left one capture
