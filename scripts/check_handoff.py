@@ -466,13 +466,17 @@ def check_released(lef_path, table_path, changes_path):
 
 # SPARE CELLS
 # The committed table is the ECO team's view. Every spare must stand in the routed block as listed:
-# same master, place, orientation and clock group, and nothing more or less.
+# same master, place, orientation and clock group, and nothing more or less. A revision's table
+# also says what each spare holds (a register, a net or free), which must match as well.
+SPARE_COLUMNS = ["name", "master", "region", "x_um", "y_um", "orient", "clock"]
+
+
 def read_spares(path):
     spares = {}
     with open(path) as file:
         lines = [line.rstrip("\n") for line in file if line.strip() and not line.startswith("#")]
     header = lines[0].split("\t")
-    if header != ["name", "master", "region", "x_um", "y_um", "orient", "clock"]:
+    if header not in (SPARE_COLUMNS, SPARE_COLUMNS + ["holds"]):
         raise ValueError(f"unexpected header {header}")
     for line in lines[1:]:
         fields = line.split("\t")
@@ -489,9 +493,14 @@ def check_spares(committed_path, built_path):
     except (OSError, ValueError, IndexError) as error:
         result(False, "spares_table", f"unreadable: {error}")
         return
+    marked = ["holds" in next(iter(table.values()), {}) for table in (committed, built)]
+    if marked[0] != marked[1]:
+        result(False, "spares_table", f"{committed_path} {'has' if marked[0] else 'has no'} holds column, "
+                                      f"{built_path} {'has' if marked[1] else 'has no'}")
+        return
     missing = sorted(set(committed) - set(built))
     extra = sorted(set(built) - set(committed))
-    faults = {"master": [], "place": [], "clock": []}
+    faults = {"master": [], "place": [], "clock": [], "use": []}
     for name in sorted(set(committed) & set(built)):
         old, new = committed[name], built[name]
         if old["master"] != new["master"]:
@@ -501,12 +510,18 @@ def check_spares(committed_path, built_path):
                                    f"({new['x_um']}, {new['y_um']}) {new['orient']}")
         if old["clock"] != new["clock"]:
             faults["clock"].append(f"{name} {old['clock']} -> {new['clock']}")
+        if old.get("holds") != new.get("holds"):
+            faults["use"].append(f"{name} {old['holds']} -> {new['holds']}")
     result(bool(committed) and not missing, "spares_missing",
            f"{len(committed)} listed in {committed_path}, {len(missing)} missing {missing[:3]}")
     result(not extra, "spares_unlisted", f"{len(extra)} spares in the layout not listed {extra[:3]}")
     result(not faults["master"], "spares_resized", f"{len(faults['master'])} {faults['master'][:3]}")
     result(not faults["place"], "spares_moved", f"{len(faults['place'])} {faults['place'][:3]}")
     result(not faults["clock"], "spares_clock", f"{len(faults['clock'])} {faults['clock'][:3]}")
+    if marked[0]:
+        used = [name for name, row in built.items() if row["holds"] != "free"]
+        result(not faults["use"], "spares_use", f"{len(used)} in use in the layout, {len(faults['use'])} listed "
+                                                f"otherwise {faults['use'][:3]}")
 
 
 parser = argparse.ArgumentParser()
