@@ -115,10 +115,12 @@ chain positions:
      - 2
      - 1,233
 
-The assignment is the ECO stage's (``build/eco-close_hold/map/``), and chain
-and position are those of the chain-order description. The revision's spare
-table, ``handoff/close_hold/—``, marks the 63 as used, and the other 2,217
-stay free for a later change.
+The revision's chain-order description (``make chain-order
+REVISION=close_hold``) lists these flops under their registers, at the
+positions above. The revision's spare table, ``handoff/close_hold/—``, says
+in its ``holds`` column which register or net each of the 63 takes, and
+lists the other 2,217 spares as free for a later change. The hand-off check
+fails on a used spare that the table lists as free.
 
 The chains keep their cells, so their lengths are unchanged. Note that a free
 spare flop has its D input tied low, so a test pattern of release 1.2
