@@ -67,11 +67,18 @@ function:
 # OWN CHECKS
 # What the sign-off command does not measure, each with a bad case that must fail.
 OWN_CHECKS = check-clocks figures shift-ir chain-flush mbist-netlist reset-four-state capture-timing handoff-check test-pin-settle spare-reach
-OWN_SELFTESTS = $(addsuffix -selftest,$(OWN_CHECKS)) eco-selftest
+# A revision changes metal alone, so its M7 bands and its masks against the base are checked too.
+# The forced repair belongs to the base's timing ECO, which never runs on a revision.
+ifneq ($(REVISION),)
+OWN_CHECKS += m7-bands revision-masks
+endif
+OWN_SELFTESTS = $(addsuffix -selftest,$(OWN_CHECKS)) $(if $(REVISION),,eco-selftest)
 # Read from the full sign-off run's reports once it has passed.
 REPORT_CHECKS = worst-paths ir-maps
 
-own-checks: final
+# A revision's chain flush reads its own chain-order description, which is written first so that
+# one left from an earlier revision build is never read.
+own-checks: $(LAYOUT) $(if $(REVISION),chain-order)
 	$(MAKE) -k $(OWN_CHECKS) $(OWN_SELFTESTS)
 
 # Full sign-off of the base, then its own checks. The metal-only revision is built on that base

@@ -6,12 +6,12 @@ CAPTURE_SPEF ?= $(FINAL_SPEF)
 CAPTURE_SDC  ?= $(CURDIR)/constraints/capture.sdc
 CAPTURE_MASK_LISTED ?= $(CURDIR)/handoff/capture_mask.tsv
 CAPTURE_CHAIN_ORDER ?= $(CURDIR)/handoff/chain_order.tsv
-CAPTURE_DIR   = $(FLOW_BUILD)/capture
+CAPTURE_DIR   = $(LAYOUT_FLOW)/capture
 CAPTURE_MASK ?= $(abspath $(CAPTURE_DIR))/capture_mask.tsv
 
 CAPTURE_THREADS ?= 4
 
-CAPTURE_SESSION = $(ORFS) run NUM_CORES=$(CAPTURE_THREADS) RUN_SCRIPT=$(CURDIR)/scripts/capture_timing.tcl \
+CAPTURE_SESSION = $(LAYOUT_ORFS) run NUM_CORES=$(CAPTURE_THREADS) RUN_SCRIPT=$(CURDIR)/scripts/capture_timing.tcl \
 	CAPTURE_DB=$(CAPTURE_DB) CAPTURE_SPEF=$(CAPTURE_SPEF) CAPTURE_CHAIN_ORDER=$(CAPTURE_CHAIN_ORDER)
 
 # $(1) is the corner, $(2) the constraints, $(3) the mask file to write or nothing, $(4) the log and
@@ -34,7 +34,7 @@ endef
 # masks what it lists. The check passes while every miss is in that file and every entry written
 # at FF still misses. The mask that this run would write lands in the build folder, and
 # capture-mask copies it over the committed one.
-capture-timing: final
+capture-timing: $(LAYOUT)
 	@mkdir -p $(CAPTURE_DIR)
 	@status=0; \
 	{ $(call capture_corner,slow,$(CAPTURE_SDC),,$(CAPTURE_DIR)/capture_slow.log); } || status=1; \
@@ -49,7 +49,7 @@ capture-mask: final
 # The first bad case leaves scan_en high, so G1 and G0 take tck through their stagger delays and
 # the paths from G1 into G0 miss hold. The check must fail at FF and name both faults. The second
 # lists release 1.0's worst capture miss, which the ECO stage repairs, as a stale mask entry.
-capture-timing-selftest: final
+capture-timing-selftest: $(LAYOUT)
 	@mkdir -p $(CAPTURE_DIR)
 	sed 's/^set_case_analysis 0 \[get_ports scan_en\]/set_case_analysis 1 [get_ports scan_en]/' \
 	  $(CAPTURE_SDC) > $(CAPTURE_DIR)/staggered.sdc

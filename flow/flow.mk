@@ -38,6 +38,12 @@ FINAL_GDS        = $(REVISION_ROUTE)/eco.gds
 FINAL_DRC_REPORT = $(REVISION_ROUTE)/eco_drc.rpt
 LAYOUT_BUILD     = build/rev-$(REVISION)
 LAYOUT           = revision-layout
+LAYOUT_FLOW      = $(LAYOUT_BUILD)/flow
+LAYOUT_DEF       = $(FINAL_DEF)
+LAYOUT_SIGNOFF   = build/signoff-$(REVISION)
+REVISION_SRC     = build/eco-$(REVISION)/src
+# Sessions on the revision keep their logs under LAYOUT_FLOW, away from the base's.
+LAYOUT_ORFS      = $(ORFS) WORK_HOME=$(abspath $(LAYOUT_FLOW))
 
 # The base's timing ECO writes the FINAL files, so it must not run with them pointing here.
 $(ECO_DIR)/eco.log: revision-base-guard
@@ -47,6 +53,10 @@ revision-base-guard:
 else
 LAYOUT_BUILD     = build
 LAYOUT           = final
+LAYOUT_FLOW      = $(FLOW_BUILD)
+LAYOUT_DEF       = $(FLOW_BUILD)/final.def
+LAYOUT_SIGNOFF   = build/signoff-full
+LAYOUT_ORFS      = $(ORFS)
 endif
 
 .PHONY: revision-layout
@@ -55,6 +65,7 @@ revision-layout:
 	@for file in eco_route.log eco.odb eco.def eco.v eco.spef eco.gds; do \
 	  test -s $(REVISION_ROUTE)/$$file || { echo "revision-layout: no $(REVISION_ROUTE)/$$file (make eco-metal ECO_NAME=$(REVISION))"; exit 1; }; \
 	done
+	@mkdir -p $(LAYOUT_FLOW)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_HOOKS)/config.mk \
@@ -238,40 +249,40 @@ final: eco
 
 # CLOCK CHECK
 # Skew, stagger and bank clock arrival on the final database, with both corners' parasitics.
-CHECK_CLOCKS = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clocks.tcl \
+CHECK_CLOCKS = $(LAYOUT_ORFS) run NUM_CORES=4 RUN_SCRIPT=$(CURDIR)/scripts/check_clocks.tcl \
 	CLOCK_CHECK_SPEF=$(FINAL_SPEF) \
 	CLOCK_CHECK_FUNC_SDC=$(abspath $(FLOW_SDC)) \
 	CLOCK_CHECK_SHIFT_SDC=$(abspath $(dir $(FLOW_SDC)))/shift.sdc
 
 .PHONY: check-clocks
-check-clocks: final
+check-clocks: $(LAYOUT)
 	$(CHECK_CLOCKS) RUN_LOG_NAME_STEM=check_clocks CLOCK_CHECK_DB=$(FINAL_DB)
 
 # The bad cases bypass G1's stagger delay, and ask for skew under 1 ps. The check must fail on both.
 .PHONY: check-clocks-selftest
-check-clocks-selftest: final
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/clock_stagger_bypassed.tcl RUN_LOG_NAME_STEM=clock_case \
-	  CASE_INPUT=$(FINAL_DB) CASE_OUTPUT=$(abspath $(FLOW_BUILD))/stagger_bypassed.odb
+check-clocks-selftest: $(LAYOUT)
+	$(LAYOUT_ORFS) run NUM_CORES=4 RUN_SCRIPT=$(CURDIR)/tests/cases/clock_stagger_bypassed.tcl RUN_LOG_NAME_STEM=clock_case \
+	  CASE_INPUT=$(FINAL_DB) CASE_OUTPUT=$(abspath $(LAYOUT_FLOW))/stagger_bypassed.odb
 	@if $(CHECK_CLOCKS) RUN_LOG_NAME_STEM=check_clocks_bypassed CLOCK_CHECK_SPEF= \
-	    CLOCK_CHECK_DB=$(abspath $(FLOW_BUILD))/stagger_bypassed.odb > $(FLOW_BUILD)/clock_selftest.log 2>&1; then \
+	    CLOCK_CHECK_DB=$(abspath $(LAYOUT_FLOW))/stagger_bypassed.odb > $(LAYOUT_FLOW)/clock_selftest.log 2>&1; then \
 	  echo "check-clocks-selftest: the check passed a bypassed stagger delay"; exit 1; \
 	fi
-	@grep -q '^FAIL stagger_g2_g1_fast' $(FLOW_BUILD)/clock_selftest.log || \
+	@grep -q '^FAIL stagger_g2_g1_fast' $(LAYOUT_FLOW)/clock_selftest.log || \
 	  { echo "check-clocks-selftest: bypassed stagger not reported"; exit 1; }
 	@if $(CHECK_CLOCKS) RUN_LOG_NAME_STEM=check_clocks_tight CLOCK_SKEW_LIMIT=1 \
-	    CLOCK_CHECK_DB=$(FINAL_DB) > $(FLOW_BUILD)/clock_selftest_limit.log 2>&1; then \
+	    CLOCK_CHECK_DB=$(FINAL_DB) > $(LAYOUT_FLOW)/clock_selftest_limit.log 2>&1; then \
 	  echo "check-clocks-selftest: the check passed a skew limit of 1 ps"; exit 1; \
 	fi
-	@grep -q '^FAIL skew_func_core_clk_slow' $(FLOW_BUILD)/clock_selftest_limit.log || \
+	@grep -q '^FAIL skew_func_core_clk_slow' $(LAYOUT_FLOW)/clock_selftest_limit.log || \
 	  { echo "check-clocks-selftest: skew over 1 ps not reported"; exit 1; }
 	@if $(CHECK_CLOCKS) RUN_LOG_NAME_STEM=check_clocks_gate CLOCK_CHECK_DB=$(FINAL_DB) \
-	    CLOCK_CHECK_MOVE_GATE="g_lane[0].u_lane.g_track[0].u_gate.u_icg tck" > $(FLOW_BUILD)/clock_selftest_gate.log 2>&1; then \
+	    CLOCK_CHECK_MOVE_GATE="g_lane[0].u_lane.g_track[0].u_gate.u_icg tck" > $(LAYOUT_FLOW)/clock_selftest_gate.log 2>&1; then \
 	  echo "check-clocks-selftest: the check passed a gate clocked from outside the roots"; exit 1; \
 	fi
-	@grep -q '^FAIL clock_gates_one_root' $(FLOW_BUILD)/clock_selftest_gate.log || \
+	@grep -q '^FAIL clock_gates_one_root' $(LAYOUT_FLOW)/clock_selftest_gate.log || \
 	  { echo "check-clocks-selftest: a gate outside the roots not reported"; exit 1; }
-	@grep -h '^FAIL stagger\|^FAIL skew_func_core\|^FAIL clock_gates\|passed,' $(FLOW_BUILD)/clock_selftest.log \
-	  $(FLOW_BUILD)/clock_selftest_limit.log $(FLOW_BUILD)/clock_selftest_gate.log
+	@grep -h '^FAIL stagger\|^FAIL skew_func_core\|^FAIL clock_gates\|passed,' $(LAYOUT_FLOW)/clock_selftest.log \
+	  $(LAYOUT_FLOW)/clock_selftest_limit.log $(LAYOUT_FLOW)/clock_selftest_gate.log
 	@echo "check-clocks-selftest: the bad cases fail as they must"
 
 # LAYOUT FIGURES
@@ -337,13 +348,25 @@ route-check-selftest: final
 # No signal wire, via landing or patch of ours on M7 inside a reserved band of the routed DEF. The
 # bad case adds an M7 wire inside the first band.
 .PHONY: m7-bands m7-bands-selftest
-m7-bands: final
-	python3 scripts/m7_bands.py $(FLOW_BUILD)/final.def
+m7-bands: $(LAYOUT)
+	python3 scripts/m7_bands.py $(LAYOUT_DEF)
 
-m7-bands-selftest: final
-	python3 tests/cases/m7_band_wire.py $(FLOW_BUILD)/final.def $(FLOW_BUILD)/m7_band_wire.def
-	@if python3 scripts/m7_bands.py $(FLOW_BUILD)/m7_band_wire.def > $(FLOW_BUILD)/m7_selftest.log; then \
+m7-bands-selftest: $(LAYOUT)
+	python3 tests/cases/m7_band_wire.py $(LAYOUT_DEF) $(LAYOUT_FLOW)/m7_band_wire.def
+	@if python3 scripts/m7_bands.py $(LAYOUT_FLOW)/m7_band_wire.def > $(LAYOUT_FLOW)/m7_selftest.log; then \
 	  echo "m7-bands-selftest: the check passed a wire inside a band"; exit 1; fi
-	@grep '^FAIL m7_signal_bands 1 ' $(FLOW_BUILD)/m7_selftest.log || \
-	  { echo "m7-bands-selftest: the wire was not reported"; cat $(FLOW_BUILD)/m7_selftest.log; exit 1; }
+	@grep '^FAIL m7_signal_bands 1 ' $(LAYOUT_FLOW)/m7_selftest.log || \
+	  { echo "m7-bands-selftest: the wire was not reported"; cat $(LAYOUT_FLOW)/m7_selftest.log; exit 1; }
 	@echo "m7-bands-selftest: the bad case fails as it must"
+
+# MASKS OF A REVISION
+# Every layer of the revision's GDS is compared with the base's, and only the ECO's own layers may
+# differ. The bad cases are those of the ECO stage (eco-mask-selftest), which is kept from
+# streaming the revision again.
+.PHONY: revision-masks revision-masks-selftest
+revision-masks: revision-layout
+	$(ECO_METAL_PYTHON) scripts/mask_compare.py $(ECO_BASE_GDS) $(FINAL_GDS) --tech $(ECO_METAL_LYT) \
+	  --allowed "$(ECO_METAL_LAYERS)" > $(LAYOUT_FLOW)/mask.log; status=$$?; cat $(LAYOUT_FLOW)/mask.log; exit $$status
+
+revision-masks-selftest: revision-layout
+	$(MAKE) --no-print-directory eco-mask-selftest ECO_NAME=$(REVISION) -o $(FINAL_GDS)

@@ -1,12 +1,14 @@
 # IR MAPS
 # The functional maps are drawn from the voltage files of a full sign-off run, the shift maps
 # from those of the shift IR run. Both runs read the same layout and feed points.
-IR_SIGNOFF_OUT ?= build/signoff-full
-IR_SHIFT_OUT   ?= $(FLOW_BUILD)/shift_ir
-IR_MAP_DEF     ?= $(FLOW_BUILD)/final.def
+IR_SIGNOFF_OUT ?= $(LAYOUT_SIGNOFF)
+IR_SHIFT_OUT   ?= $(LAYOUT_FLOW)/shift_ir
+IR_MAP_DEF     ?= $(LAYOUT_DEF)
 IR_MAP_SOURCES ?= signoff/power_sources.toml
 IR_MAP_LEFS    ?= $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_64x256.lef fakeregfile_128x64.lef)
-IR_MAP_WORK    ?= build/ir-maps
+IR_MAP_WORK    ?= $(LAYOUT_BUILD)/ir-maps
+# The committed maps are the base's, and a revision's stay in its build folder.
+IR_MAP_PICTURES = $(if $(REVISION),$(IR_MAP_WORK),doc)
 IR_SUPPLY      ?= 0.63
 
 IR_MAP = python3 scripts/ir_map.py --def $(IR_MAP_DEF) $(addprefix --lef ,$(IR_MAP_LEFS)) \
@@ -14,9 +16,10 @@ IR_MAP = python3 scripts/ir_map.py --def $(IR_MAP_DEF) $(addprefix --lef ,$(IR_M
 
 .PHONY: ir-maps
 ir-maps:
-	$(IR_MAP) --out doc/ir_func.png --title "Functional, workload at SS, 1.0 times the load" \
+	@mkdir -p $(IR_MAP_PICTURES)
+	$(IR_MAP) --out $(IR_MAP_PICTURES)/ir_func.png --title "Functional, workload at SS, 1.0 times the load" \
 	  VDD=$(IR_SIGNOFF_OUT)/ir/VDD.voltage.csv VSS=$(IR_SIGNOFF_OUT)/ir/VSS.voltage.csv
-	$(IR_MAP) --out doc/ir_shift.png --title "Shift, 0.5 flop activity at 200 MHz, SS, 1.25 times the load" \
+	$(IR_MAP) --out $(IR_MAP_PICTURES)/ir_shift.png --title "Shift, 0.5 flop activity at 200 MHz, SS, 1.25 times the load" \
 	  VDD=$(IR_SHIFT_OUT)/shift_ir_VDD.csv VSS=$(IR_SHIFT_OUT)/shift_ir_VSS.csv
 
 # One bad case cuts a line of the functional VDD file short, and another keeps only its header.

@@ -1,6 +1,6 @@
 # WORST PATHS
-PATHS_SIGNOFF ?= build/signoff-full
-PATHS_BUILD ?= build/paths
+PATHS_SIGNOFF ?= $(LAYOUT_SIGNOFF)
+PATHS_BUILD ?= $(LAYOUT_BUILD)/paths
 
 .PHONY: worst-paths worst-paths-selftest
 

@@ -6,7 +6,7 @@
 SETTLE_DB   ?= $(FINAL_DB)
 SETTLE_SPEF ?= $(FINAL_SPEF)
 SETTLE_SDC  ?= $(CURDIR)/constraints/test_pins.sdc
-SETTLE_DIR   = $(FLOW_BUILD)/settle
+SETTLE_DIR   = $(LAYOUT_FLOW)/settle
 SETTLE_CORNERS = slow fast
 SETTLE_QUIET_PS = 2500
 SETTLE_SETUP_PS = 100
@@ -16,7 +16,7 @@ SETTLE_UNCERTAINTY_PS = 100
 # session or a log without its result line fails.
 define settle_run
 pids=""; for corner in $(SETTLE_CORNERS); do \
-  $(ORFS) run NUM_CORES=2 RUN_SCRIPT=$(CURDIR)/scripts/test_pin_settle.tcl RUN_LOG_NAME_STEM=$(2)_$$corner CORNERS=$$corner \
+  $(LAYOUT_ORFS) run NUM_CORES=2 RUN_SCRIPT=$(CURDIR)/scripts/test_pin_settle.tcl RUN_LOG_NAME_STEM=$(2)_$$corner CORNERS=$$corner \
     SETTLE_DB=$(SETTLE_DB) SETTLE_SPEF=$(SETTLE_SPEF) SETTLE_SDC=$(1) SETTLE_QUIET_PS=$(SETTLE_QUIET_PS) \
     SETTLE_SETUP_PS=$(SETTLE_SETUP_PS) SETTLE_UNCERTAINTY_PS=$(SETTLE_UNCERTAINTY_PS) \
     > $(SETTLE_DIR)/$(2)_$$corner.log 2>&1 & pids="$$pids $$!"; \
@@ -31,13 +31,13 @@ done; test $$status = 0
 endef
 
 .PHONY: test-pin-settle test-pin-settle-selftest
-test-pin-settle: final
+test-pin-settle: $(LAYOUT)
 	@mkdir -p $(SETTLE_DIR)
 	@$(call settle_run,$(SETTLE_SDC),settle)
 
 # The bad case doubles every late cell delay, which stands for a scan_en tree too slow for the
 # quiet time. The check must fail on scan_en at SS.
-test-pin-settle-selftest: final
+test-pin-settle-selftest: $(LAYOUT)
 	@mkdir -p $(SETTLE_DIR)
 	{ cat $(SETTLE_SDC); echo 'set_timing_derate -late 2.0 -cell_delay'; } > $(SETTLE_DIR)/slow_tree.sdc
 	@if { $(call settle_run,$(abspath $(SETTLE_DIR))/slow_tree.sdc,selftest); } > $(SETTLE_DIR)/selftest.out 2>&1; then \
