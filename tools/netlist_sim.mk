@@ -1,6 +1,6 @@
-NSIM_BUILD ?= build/nsim
+NSIM_BUILD ?= $(LAYOUT_BUILD)/nsim
 FINAL_NETLIST ?= $(FINAL_NETLIST_V)
-CHAIN_ORDER_FILE ?= build/flow/chain_order.tsv
+CHAIN_ORDER_FILE ?= $(LAYOUT_FLOW)/chain_order.tsv
 NSIM_THREADS ?= 4
 
 .PHONY: chain-flush chain-flush-selftest mbist-netlist mbist-netlist-selftest
@@ -10,7 +10,9 @@ NSIM_THREADS ?= 4
 # Zero-delay models from the slow-corner Liberty of every flavour the layout may use.
 NSIM_LIBERTY = $(foreach family,INVBUF AO OA SIMPLE SEQ,$(foreach flavour,RVT LVT SLVT,\
   $(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_$(family)_$(flavour)_SS_nldm_*))))
-NSIM_CELLS = $(NSIM_BUILD)/cells.v
+# The models do not depend on the layout, and their rule is read before the layout is selected, so
+# they stay in the base's folder.
+NSIM_CELLS = build/nsim/cells.v
 NSIM_MACROS = models/fakeram7_64x256.v models/fakeregfile_128x64.v
 
 $(NSIM_CELLS): tests/netlist/liberty_cells.py
@@ -133,7 +135,9 @@ mbist-selftest-run:
 # FOUR-STATE RESET
 # Every register starts unknown. The RTL run is required, and the final netlist runs too.
 RESET_DIR = $(NSIM_BUILD)/reset
-RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+# A revision's RTL is its patched copy, whose design.json names the files from the project's root.
+RESET_RTL_DIR = $(if $(REVISION),$(REVISION_SRC),.)
+RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(RESET_RTL_DIR)/design.json'))['files']))")
 
 # $(1) is the run name and $(2) the design files.
 define reset_run
@@ -154,7 +158,7 @@ reset-four-state: $(NSIM_CELLS)
 # The bad case is a copy of the RTL in which upd_valid loses its reset.
 reset-four-state-selftest: $(NSIM_CELLS)
 	@mkdir -p $(RESET_DIR)
-	sh tests/netlist/drop_reset.sh $(RESET_DIR)/bad_rtl
+	cd $(RESET_RTL_DIR) && sh $(CURDIR)/tests/netlist/drop_reset.sh $(abspath $(RESET_DIR))/bad_rtl
 	@if $(MAKE) --no-print-directory reset-selftest-run > $(RESET_DIR)/selftest.make.log 2>&1; then \
 	  echo "reset-four-state-selftest: the check passed upd_valid without reset"; exit 1; \
 	fi
@@ -165,4 +169,4 @@ reset-four-state-selftest: $(NSIM_CELLS)
 
 .PHONY: reset-selftest-run
 reset-selftest-run:
-	$(call reset_run,selftest,$(subst rtl/,$(RESET_DIR)/bad_rtl/,$(RTL_FILES)))
+	$(call reset_run,selftest,$(addprefix $(RESET_DIR)/bad_rtl/,$(notdir $(RTL_FILES))))
