@@ -1429,6 +1429,8 @@ command, and this stays a known gap of the sign-off's frozen check.
 
 With ``REVISION=NAME`` the own checks, the chain-order description, the
 spare table and the hand-off views read the revision's routed files and
-write their results under ``build/rev-NAME/``. ``make signoff`` and ``make
+write their results under ``build/rev-NAME/``. On a revision the own checks
+also take the M7 band check and the comparison of its masks with the base's,
+each with its bad case. ``make signoff`` and ``make
 release`` do all of this for close_hold beside the base (the release notes,
 section "Release 1.3").
