@@ -1,10 +1,13 @@
 Kinneret-EFT interface
 ======================
 
-This note gives what is seen at every port of ``kinneret_eft``. The register
-map, the update word and the reset rules are in the specification (sections
-"Configuration and status registers", "Track update word" and "Clocks, resets
-and modes"); they are not repeated here.
+This note gives what is seen at every port of ``kinneret_eft`` in release
+1.3. The register map, the update word and the reset rules are in the
+specification (sections "Configuration and status registers", "Track update
+word" and "Clocks, resets and modes"); they are not repeated here.
+
+Release 1.3 has the ports of release 1.2 and changes one output function:
+``hrdata[25]`` in a STATUS read gives HOLD, which release 1.2 reads as 0.
 
 Ports
 -----
@@ -103,8 +106,9 @@ the hclk domain without a synchronizer, so a transfer whose address phase is
 in the first cycle after ``hresetn`` rises is served normally. For ID and the
 configuration registers that holds at once. SEED, RETIRE, STATUS and ACTIVE*
 need the crossings, which leave reset through a handshake, and end in ERROR
-for about 7 hclk cycles after ``hresetn`` rises and about 4 after the core
-reset ends.
+for a few hclk edges after each reset. The specification gives, for each
+reset, the edges at which they end in ERROR and what STATUS reads next
+(section "Clocks, resets and modes", table "Accesses after a reset ends").
 
 Where requests meet
 -------------------
@@ -133,6 +137,17 @@ Where requests meet
    * - STATUS read and a change of the core state in the same cycle
      - the order is free; STATUS shows a snapshot at most about 13 hclk cycles
        old
+   * - STATUS read and the first held close of a lane
+     - the order is free; every read whose address phase is at the seventh
+       hclk edge after the core_clk edge that sets HOLD, or later, reads
+       HOLD 1, and no read before the fourth edge does
+   * - ``hresetn`` alone while HOLD is set
+     - HOLD is kept in the core; STATUS ends in ERROR at edges 1 to 5 after
+       ``hresetn`` rises, reads 0 at edges 6 to 8 and shows HOLD 1 again
+       from edge 9
+   * - A held close and a core reset or the start of memory BIST
+     - the reset wins; every STATUS read that completes after it shows HOLD
+       0 until a lane holds again
    * - Configuration write and events in flight
      - the order is free; the new values apply from one event on, within about
        12 hclk cycles of the write's data phase

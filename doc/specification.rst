@@ -18,6 +18,14 @@ synthesis (see the run record of the sizing decision). Each lane owns 16 track
 slots, so the block has ``16 * LANES`` slots, numbered lane by lane
 (slot ``t`` is local track ``t mod 16`` of lane ``t div 16``).
 
+This specification describes release 1.3, a metal-only revision of release
+1.2 that adds one status bit, HOLD (STATUS bit 25). HOLD records that a lane
+has held batch closes. In release 1.2 the bit is reserved and reads 0, and
+the two releases behave alike in every other respect. The revision's RTL is
+release 1.2's with the change applied as a patch (notes "Close hold status",
+section "Applying it"), and its layout keeps release 1.2's base layers
+(section "Spare cells and metal-only ECO").
+
 This document is the reference for the RTL, the reference model in
 ``model/`` and the testbench. Every rule here is exact: the model and the RTL
 must agree bit for bit on every update word.
@@ -442,7 +450,8 @@ and unmapped addresses read 0 and ignore writes with OKAY.
      - STATUS
      - RO
      - [6:0] active slots; [16:8] event buffer level; [20:17] seed queue level;
-       [24] configuration loaded
+       [24] configuration loaded; [25] HOLD, closes held since the core reset
+       (0, sticky)
    * - 0x02C
      - ACTIVE0
      - RO
@@ -464,6 +473,58 @@ the first copy has arrived (STATUS bit 24).
 Status registers read snapshots that the core sends to the hclk domain
 through a second handshake, one snapshot after another. A snapshot is at most
 about 13 hclk cycles old.
+
+HOLD (STATUS bit 25) is set when a lane holds batch closes, which it does
+while two closes are in flight in its pipeline, while one close is in flight
+and a hand-off register is used, or while both hand-off registers are used. A
+close is in flight for the seven core clock cycles after it issues. HOLD is
+set at the core_clk edge that ends the first held cycle of either lane, and
+only the core functional reset clears it: ``core_rst_n`` through its
+synchronizer, or a memory BIST run, which holds the core in reset. ``hresetn``
+alone does not clear it.
+
+At the ports a lane holds when the solver cannot take its closed batches in
+time:
+
+- With ``upd_ready`` low from an idle block and one track in a lane, the
+  update FIFO takes the words of eight batches and the ninth waits in the
+  lane's hand-off register, so the close of the tenth batch is held. When the
+  lane has no other job waiting, HOLD is set at the eleventh or twelfth
+  core_clk edge after the edge that takes that batch's last event, because
+  the lane issues closes on every other edge.
+- Two closes in one lane within seven core clock cycles set it with
+  ``upd_ready`` high as well, for example an event that fills the batches of
+  two tracks of the lane.
+- Batches that close one at a time, each taken by the solver before the
+  lane's next close, leave it clear. One track per lane with an event every
+  eight core clock cycles, ``upd_ready`` high and ``BATCH.AGE`` 0 is such a
+  case.
+
+HOLD reaches STATUS in the status snapshot. A STATUS read whose address phase
+is at the seventh hclk rising edge after the core_clk edge that sets HOLD, or
+later, reads 1, and no read before the fourth edge does. The bound follows
+from the crossing. The snapshot sent just before HOLD was set is taken by hclk
+at the third edge at the latest. Its acknowledgement takes three core_clk
+edges, which end before the fourth hclk edge because three core_clk periods
+(2.5 ns) are shorter than one hclk period. The next snapshot, which carries
+HOLD, is taken at the sixth edge and reaches the STATUS register at the
+seventh. In silicon a synchronizer that resolves late adds one edge of its
+own clock.
+
+``hresetn`` alone resets the hclk side of the status crossing, STATUS
+included, but not the lanes' bits, which are in the core. Edges are counted
+from the first hclk rising edge at which ``hresetn`` is high:
+
+- A STATUS read whose address phase is at edge 1 to 5 ends in ERROR.
+- At edges 6 to 8 it completes and reads 0 in every field, HOLD included.
+- From edge 9 it shows the core's first snapshot after the reset, with HOLD
+  as it was before the reset. Bit 24 follows from edge 12, when the
+  configuration copy has arrived.
+
+The reference model keeps no pipeline timing, so it leaves HOLD to the
+testbench. Its STATUS mask (0x011FFF7F) leaves bit 25 out, and the testbench
+checks HOLD against the rules above and the table of accesses after a reset
+(section "Clocks, resets and modes").
 
 ERROR responses (two cycles, as AHB-Lite requires) are given to any access of
 SEED, RETIRE, STATUS and ACTIVE* while the core is in reset (``core_rst_n``
@@ -515,10 +576,42 @@ Clocks, resets and modes
 The crossings leave reset through a four-phase handshake: either reset holds
 the core side, which raises a request; the hclk side resets its own side and
 acknowledges; the core side is released only after an acknowledgement of a
-request raised during this reset. Accesses that need the core therefore end in
-ERROR for about 7 hclk cycles after a one-cycle ``hresetn`` and for about 4 hclk
-cycles after the core reset ends. ``cfg_loaded`` (STATUS bit 24) also falls
-after ``hresetn`` alone, until the reset values have arrived.
+request raised during this reset. Accesses that need the core end in ERROR
+until the hclk side has seen the core side released. They end in ERROR at the
+first two hclk rising edges after the core_clk edge that releases the core
+side and complete from the third. STATUS then reads 0 in every field for three
+edges, until the first snapshot arrives. ``cfg_loaded`` (STATUS bit 24) also
+falls after ``hresetn`` alone, until the reset values have arrived.
+
+.. list-table:: Accesses after a reset ends
+   :header-rows: 1
+
+   * - Reset
+     - Core side released at
+     - SEED, RETIRE, STATUS, ACTIVE*
+     - ID and configuration registers
+     - HOLD
+   * - ``hresetn`` alone
+     - the third core_clk edge after the third hclk edge with ``hresetn``
+       high
+     - ERROR at hclk edges 1 to 5, counted from the first with ``hresetn``
+       high; complete from edge 6
+     - OKAY from edge 1, with their reset values; writes take effect
+     - kept; STATUS reads 0 at edges 6 to 8 and shows HOLD again from
+       edge 9
+   * - ``core_rst_n``
+     - the fourth core_clk edge after ``core_rst_n`` rises
+     - ERROR at the first two hclk edges after ``core_rst_n`` rises, and at
+       the third when the release comes at or after the first; complete from
+       the fourth at the latest
+     - OKAY from the first edge, values kept
+     - 0 in every STATUS read that completes
+   * - End of a memory BIST run
+     - the second core_clk edge after the edge that sets ``done``
+     - ERROR during the run and at the first two hclk edges after that
+       core_clk edge; complete from the third
+     - OKAY during and after the run, values kept
+     - 0 in every STATUS read that completes
 
 A reset of one domain alone clears both sides of every crossing: the seed
 queue empties, pending handshakes are dropped and the configuration copy is
@@ -902,3 +995,6 @@ cell layers. The ECO stage routes
 only the nets whose pins change, on M2 to M6, and stops if such a net had
 wiring on a held layer, if global routing overflows, on a router violation
 or on negative slack in any mode.
+
+Release 1.3 is made this way from release 1.2. The notes "Close hold status"
+list the spares that hold its new registers.

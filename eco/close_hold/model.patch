@@ -2,12 +2,13 @@ diff --git a/model/eft_model.py b/model/eft_model.py
 index c3b9506..363bee7 100644
 --- a/model/eft_model.py
 +++ b/model/eft_model.py
-@@ -46,7 +46,8 @@ FIELD_MASK = {
+@@ -46,7 +46,9 @@ FIELD_MASK = {
      ADDR_WINDOW: 0x00077FFF,
      ADDR_TIMEOUT: 0xFFFFFFFF,
      ADDR_RESID: 0x0FFF0FFF,
 -    ADDR_STATUS: 0x031FFF7F,
-+    # HOLD (bit 25) follows the lane pipeline's timing, which the model does not keep.
++    # HOLD (bit 25) is left to the testbench, because it follows the lane pipeline's timing,
++    # which the model does not keep.
 +    ADDR_STATUS: 0x011FFF7F,
  }
  

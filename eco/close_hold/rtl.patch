@@ -1,31 +1,3 @@
-diff --git a/doc/specification.rst b/doc/specification.rst
-index c01fc0d..179084f 100644
---- a/doc/specification.rst
-+++ b/doc/specification.rst
-@@ -442,7 +442,7 @@ and unmapped addresses read 0 and ignore writes with OKAY.
-      - STATUS
-      - RO
-      - [6:0] active slots; [16:8] event buffer level; [20:17] seed queue level;
--       [24] configuration loaded
-+       [24] configuration loaded; [25] HOLD, closes held (0, sticky)
-    * - 0x02C
-      - ACTIVE0
-      - RO
-@@ -465,6 +465,14 @@ Status registers read snapshots that the core sends to the hclk domain
- through a second handshake, one snapshot after another. A snapshot is at most
- about 13 hclk cycles old.
- 
-+HOLD (STATUS bit 25) is set in any core clock cycle in which a lane holds
-+batch closes, which it does while two closes are in flight in its pipeline,
-+while one close is in flight and a hand-off register is used, or while both
-+hand-off registers are used. A close is in flight for the seven core clock
-+cycles after it issues. HOLD stays set until the core functional reset
-+(``core_rst_n``, its synchronizer or memory BIST) clears it, and it reaches
-+STATUS through the snapshot like the other fields.
-+
- ERROR responses (two cycles, as AHB-Lite requires) are given to any access of
- SEED, RETIRE, STATUS and ACTIVE* while the core is in reset (``core_rst_n``
- low, its synchronizer, or memory BIST running), and to a SEED write while the
 diff --git a/rtl/eft_ahb.sv b/rtl/eft_ahb.sv
 index 7a3a180..431dce4 100644
 --- a/rtl/eft_ahb.sv
