@@ -1,15 +1,31 @@
 # HAND-OFF VIEWS
-# Written from the final layout, which the ECO stage after routing writes.
-HANDOFF_DIR     ?= build/handoff
+# Written from the final layout, which the ECO stage after routing writes, or with REVISION set
+# from that metal-only revision's routed files. A revision's views, tables and work files stay
+# under LAYOUT_BUILD, beside the base's.
+HANDOFF_DIR     ?= $(LAYOUT_BUILD)/handoff
 HANDOFF_DB      ?= $(FINAL_DB)
 HANDOFF_DEF     ?= $(FINAL_DEF)
 HANDOFF_NETLIST ?= $(FINAL_NETLIST_V)
 HANDOFF_SPEF    ?= $(FINAL_SPEF)
 HANDOFF_GDS     ?= $(FINAL_GDS)
-HANDOFF_WORK    ?= $(abspath $(FLOW_BUILD))/handoff
+HANDOFF_WORK    ?= $(abspath $(LAYOUT_FLOW))/handoff
 # The SDC files are written and read back by the open timer alone.
 HANDOFF_TIMER   ?= sta
 HANDOFF_JOBS    ?= 4
+
+# SPARE TABLE FILES
+# A revision's committed table lies in handoff/NAME. Its generator reads the revision's spare
+# map, which names the register or net that each used spare takes.
+ifneq ($(REVISION),)
+SPARE_TABLE_COMMITTED ?= handoff/$(REVISION)/spares.tsv
+SPARE_USE_MAP         ?= $(abspath build/eco-$(REVISION))/map/spares_used.tsv
+SPARE_TABLE_SETTINGS   = SPARE_USE_MAP=$(SPARE_USE_MAP) SPARE_REVISION=$(REVISION)
+else
+SPARE_TABLE_COMMITTED ?= handoff/spares.tsv
+SPARE_TABLE_SETTINGS   = SPARE_ALL_FREE=1
+endif
+SPARE_TABLE_BUILT     ?= $(abspath $(LAYOUT_FLOW))/spares.tsv
+SPARE_TABLE_RUN        = $(LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/spare_table.tcl NUM_CORES=1 $(SPARE_TABLE_SETTINGS)
 
 HANDOFF_OUT     = $(abspath $(HANDOFF_DIR))
 HANDOFF_CORNERS = ss ff tt
@@ -21,35 +37,50 @@ HANDOFF_VIEWS   = $(addprefix $(HANDOFF_OUT)/,kinneret_eft.gds kinneret_eft.lef 
 
 .PHONY: handoff handoff-views handoff-check handoff-figures handoff-check-selftest
 
+# INPUTS OF A REVISION
+# The revision's routed files have the rules of its own stage, which must not run from here, so the
+# views hang on a stamp of their content instead. The stamp changes only when their content does.
+ifneq ($(REVISION),)
+HANDOFF_STAMP = $(HANDOFF_WORK)/layout.sha256
+handoff_input = $(HANDOFF_STAMP)
+
+$(HANDOFF_STAMP): $(LAYOUT) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF_GDS) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+else
+handoff_input = $(1)
+endif
+
 # The timer's sessions take minutes each, so the views are written side by side, one thread each.
-handoff: final
+handoff: $(LAYOUT)
 	@$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-views
 	@cat $(HANDOFF_OUT)/README.rst
 
 handoff-views: $(HANDOFF_VIEWS)
 
 # COPIES
-$(HANDOFF_OUT)/kinneret_eft.gds: $(HANDOFF_GDS)
+$(HANDOFF_OUT)/kinneret_eft.gds: $(call handoff_input,$(HANDOFF_GDS))
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $(HANDOFF_GDS) $@
 
-$(HANDOFF_OUT)/kinneret_eft.v: $(HANDOFF_NETLIST)
+$(HANDOFF_OUT)/kinneret_eft.v: $(call handoff_input,$(HANDOFF_NETLIST))
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $(HANDOFF_NETLIST) $@
 
-$(HANDOFF_OUT)/kinneret_eft.spef: $(HANDOFF_SPEF)
+$(HANDOFF_OUT)/kinneret_eft.spef: $(call handoff_input,$(HANDOFF_SPEF))
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $(HANDOFF_SPEF) $@
 
 # The committed spare table, which handoff-check holds to the routed block.
-$(HANDOFF_OUT)/kinneret_eft_spares.tsv: handoff/spares.tsv
+$(HANDOFF_OUT)/kinneret_eft_spares.tsv: $(SPARE_TABLE_COMMITTED)
 	@mkdir -p $(@D)
 	cp $< $@
 
 # ABSTRACT
-$(HANDOFF_OUT)/kinneret_eft.lef: $(HANDOFF_DB) flow/handoff_lef.tcl
+$(HANDOFF_OUT)/kinneret_eft.lef: $(call handoff_input,$(HANDOFF_DB)) flow/handoff_lef.tcl
 	@mkdir -p $(@D) $(HANDOFF_WORK)
-	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff_lef.tcl RUN_LOG_NAME_STEM=handoff_lef NUM_CORES=1 \
+	@$(LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff_lef.tcl RUN_LOG_NAME_STEM=handoff_lef NUM_CORES=1 \
 	  HANDOFF_DB=$(HANDOFF_DB) HANDOFF_LEF=$@ > $(HANDOFF_WORK)/lef.log 2>&1 || { tail -n 5 $(HANDOFF_WORK)/lef.log; exit 1; }
 	@tail -n 1 $(HANDOFF_WORK)/lef.log
 
@@ -61,9 +92,10 @@ $(HANDOFF_WORK)/func_model.sdc: constraints/func.sdc constraints/common.sdc
 	  sed -e '/^source .*common\.sdc/{r constraints/common.sdc' -e 'd}' constraints/func.sdc | grep -v '^set_driving_cell'; } > $@
 	@! grep -q '^source .*common\.sdc\|^set_driving_cell' $@ || { echo "$@ still sources common.sdc or sets a driver"; exit 1; }
 
-$(HANDOFF_OUT)/kinneret_eft_func_%.lib: $(HANDOFF_WORK)/func_model.sdc $(HANDOFF_DB) $(HANDOFF_SPEF) flow/handoff_model.tcl
+$(HANDOFF_OUT)/kinneret_eft_func_%.lib: $(HANDOFF_WORK)/func_model.sdc $(call handoff_input,$(HANDOFF_DB) $(HANDOFF_SPEF)) \
+    flow/handoff_model.tcl
 	@mkdir -p $(@D)
-	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff_model.tcl RUN_LOG_NAME_STEM=handoff_model_$* NUM_CORES=1 \
+	@$(LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff_model.tcl RUN_LOG_NAME_STEM=handoff_model_$* NUM_CORES=1 \
 	  HANDOFF_CORNER=$* HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_MODEL_SDC=$< HANDOFF_MODEL=$@ \
 	  > $(HANDOFF_WORK)/model_$*.log 2>&1 || { tail -n 5 $(HANDOFF_WORK)/model_$*.log; exit 1; }
 	@grep '^worst slack' $(HANDOFF_WORK)/model_$*.log
@@ -76,21 +108,40 @@ $(HANDOFF_OUT)/kinneret_eft_func_tt.lib: | $(HANDOFF_OUT)/kinneret_eft_func_ff.l
 # CONSTRAINTS
 # Each mode's committed constraints, read on the routed netlist with propagated clocks and
 # written back by the timer, which also records their worst slack for the check.
-$(HANDOFF_OUT)/kinneret_eft_%.sdc: constraints/%.sdc constraints/common.sdc $(HANDOFF_NETLIST) $(HANDOFF_SPEF) flow/handoff_sdc.tcl
+$(HANDOFF_OUT)/kinneret_eft_%.sdc: constraints/%.sdc constraints/common.sdc $(call handoff_input,$(HANDOFF_NETLIST) $(HANDOFF_SPEF)) \
+    flow/handoff_sdc.tcl
 	@mkdir -p $(@D) $(HANDOFF_WORK)
-	@$(ORFS) run OPENROAD_EXE=$(HANDOFF_TIMER) RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$* \
+	@$(LAYOUT_ORFS) run OPENROAD_EXE=$(HANDOFF_TIMER) RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$* \
 	  NUM_CORES=1 HANDOFF_NETLIST=$(HANDOFF_NETLIST) HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_MODE_SDC=$(CURDIR)/$< \
 	  HANDOFF_SDC=$@ HANDOFF_SLACK=$(HANDOFF_WORK)/committed_$*.tsv \
 	  > $(HANDOFF_WORK)/sdc_$*.log 2>&1 || { tail -n 5 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
 	@grep 'worst slack at SS' $(HANDOFF_WORK)/sdc_$*.log
 
 # LIST OF FILES
-define HANDOFF_README
+define HANDOFF_TITLE
 Kinneret-EFT hand-off views
 ===========================
 
 Generated by ``make handoff`` from the routed block. Every file is rebuilt
 from the final database and its SPEF, so none is edited by hand.
+
+endef
+
+# The underline is longer than any title, which reStructuredText allows.
+define HANDOFF_REVISION_TITLE
+Kinneret-EFT hand-off views, revision $(REVISION)
+================================================================
+
+Generated by ``make handoff REVISION=$(REVISION)`` from the routed files of
+the metal-only revision $(REVISION), which carries the change of
+eco/$(REVISION) onto the base layout on V1 and M2 to M6 alone. Cells, pins,
+outline, supply wiring and every other mask are those of the base, so the
+abstract is the base's. Every file is rebuilt from the revision's database
+and its SPEF, so none is edited by hand.
+
+endef
+
+define HANDOFF_README
 
 .. list-table::
    :header-rows: 1
@@ -137,15 +188,28 @@ netlist and the SPEF. Port budgets count from a reference register chosen from
 the clock arrivals at SS. The board drivers and loads are kept.
 endef
 
-$(HANDOFF_OUT)/README.rst: flow/handoff.mk
-	@mkdir -p $(@D)
-	$(file >$@,$(HANDOFF_README))
+define HANDOFF_REVISION_SPARES
+
+
+The spare table has one more column, holds. A spare that the revision uses
+holds either a register of the revised RTL (``register NAME``), which the
+scan chains and the chain-order description name, or the net that its output
+drives (``net NAME``). Every other spare reads ``free`` and is wired as in
+the base.
+endef
+
+# Make expands the whole recipe before running it, so the folder must exist before $(file) opens it.
+$(HANDOFF_OUT):
+	mkdir -p $@
+
+$(HANDOFF_OUT)/README.rst: flow/handoff.mk | $(HANDOFF_OUT)
+	$(file >$@,$(if $(REVISION),$(HANDOFF_REVISION_TITLE),$(HANDOFF_TITLE))$(HANDOFF_README)$(if $(REVISION),$(HANDOFF_REVISION_SPARES)))
 
 # HAND-OFF CHECK
 # The views against the routed block: the abstract against the DEF and the floorplan rules, each
 # model against flat timing of the handed-off netlist and SPEF at its corner, and each SDC read
 # back in a plain timer against the committed constraints' slack.
-HANDOFF_CHECK = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_handoff.tcl NUM_CORES=1 \
+HANDOFF_CHECK = $(LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_handoff.tcl NUM_CORES=1 \
 	HANDOFF_NETLIST=$(HANDOFF_OUT)/kinneret_eft.v HANDOFF_SPEF=$(HANDOFF_OUT)/kinneret_eft.spef
 HANDOFF_FIGURES = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/flat_$(corner).tsv) \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/read_$(mode).tsv)
@@ -179,12 +243,8 @@ handoff-figures: $(HANDOFF_FIGURES)
 # SPARE CELLS
 # The table of every spare, written from the final database. The committed copy is the ECO team's
 # view, and the check holds the routed block to it. In the base layout every spare must be free.
-SPARE_TABLE_COMMITTED ?= handoff/spares.tsv
-SPARE_TABLE_BUILT     ?= $(abspath $(FLOW_BUILD))/spares.tsv
-SPARE_TABLE_RUN        = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/spare_table.tcl NUM_CORES=1 SPARE_ALL_FREE=1
-
 .PHONY: spare-table
-spare-table: final
+spare-table: $(LAYOUT)
 	@mkdir -p $(HANDOFF_WORK)
 	@$(SPARE_TABLE_RUN) RUN_LOG_NAME_STEM=spare_table SPARE_DB=$(HANDOFF_DB) SPARE_TABLE=$(SPARE_TABLE_BUILT) \
 	  > $(HANDOFF_WORK)/spare_table.log 2>&1 || { grep '^FAIL' $(HANDOFF_WORK)/spare_table.log; tail -n 3 $(HANDOFF_WORK)/spare_table.log; exit 1; }
@@ -194,18 +254,24 @@ HANDOFF_CHECK_ARGUMENTS += --spares $(SPARE_TABLE_COMMITTED) $(SPARE_TABLE_BUILT
 
 # REACH OF THE SPARES
 # Every register of a region must have a spare of each kind within the limit, so that a patch
-# there routes short on M2 to M6. The bad case keeps only the solver's spares in the table.
+# there routes short on M2 to M6. In a revision only the spares it left free count. The bad case
+# keeps only the solver's spares in the table.
 SPARE_REACH_LIMIT ?= 25
+SPARE_REACH_TABLE  = $(if $(REVISION),$(HANDOFF_WORK)/spares_free.tsv,$(SPARE_TABLE_COMMITTED))
+
+$(HANDOFF_WORK)/spares_free.tsv: $(SPARE_TABLE_COMMITTED)
+	@mkdir -p $(@D)
+	awk -F'\t' '/^#/ || $$1 == "name" || $$8 == "free"' $< > $@
 
 .PHONY: spare-reach spare-reach-selftest
-spare-reach: spare-table
-	python3 scripts/spare_reach.py $(FLOW_BUILD)/final.def $(SPARE_TABLE_COMMITTED) --limit $(SPARE_REACH_LIMIT) \
+spare-reach: spare-table $(if $(REVISION),$(SPARE_REACH_TABLE))
+	python3 scripts/spare_reach.py $(LAYOUT_DEF) $(SPARE_REACH_TABLE) --limit $(SPARE_REACH_LIMIT) \
 	  --out $(HANDOFF_WORK)/spare_reach.tsv
 
-spare-reach-selftest: spare-table
+spare-reach-selftest: spare-table $(if $(REVISION),$(SPARE_REACH_TABLE))
 	@mkdir -p $(HANDOFF_WORK)
-	grep -v '^spare_[a-rt-z]\|^spare_s[a-np-z]' $(SPARE_TABLE_COMMITTED) > $(HANDOFF_WORK)/spares_solver_only.tsv
-	@if python3 scripts/spare_reach.py $(FLOW_BUILD)/final.def $(HANDOFF_WORK)/spares_solver_only.tsv \
+	grep -v '^spare_[a-rt-z]\|^spare_s[a-np-z]' $(SPARE_REACH_TABLE) > $(HANDOFF_WORK)/spares_solver_only.tsv
+	@if python3 scripts/spare_reach.py $(LAYOUT_DEF) $(HANDOFF_WORK)/spares_solver_only.tsv \
 	    --limit $(SPARE_REACH_LIMIT) > $(HANDOFF_WORK)/spare_reach_selftest.log; then \
 	  echo "spare-reach-selftest: the check passed a die with spares in the solver alone"; exit 1; fi
 	@grep '^FAIL spare_reach .*evbuf' $(HANDOFF_WORK)/spare_reach_selftest.log || \
@@ -241,23 +307,48 @@ handoff-check-selftest: handoff
 	@echo "handoff-check-selftest: the bad cases fail as they must"
 
 # One bad case moves one spare by a site and removes another from a copy of the final database.
-# The check must name both.
+# The check must name both. In a revision the table of that copy is written from a spare map
+# without its last spare, which the generator must refuse as connected but unmapped and the check
+# must name as marked free. A copy of the committed table that lists the first spare flop holding
+# a register as free must fail too.
 SPARES_WORK = $(HANDOFF_WORK)/spares-selftest
 
 .PHONY: spares-selftest
 spares-selftest: spare-table
 	@mkdir -p $(SPARES_WORK)
-	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/spare_moved.tcl RUN_LOG_NAME_STEM=spare_case NUM_CORES=1 \
+	@$(LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/spare_moved.tcl RUN_LOG_NAME_STEM=spare_case NUM_CORES=1 \
 	  CASE_INPUT=$(HANDOFF_DB) CASE_OUTPUT=$(SPARES_WORK)/moved.odb > $(SPARES_WORK)/case.log 2>&1 || \
 	  { tail -n 5 $(SPARES_WORK)/case.log; exit 1; }
+ifneq ($(REVISION),)
+	head -n -1 $(SPARE_USE_MAP) > $(SPARES_WORK)/map_short.tsv
+	tail -n 1 $(SPARE_USE_MAP) | cut -f 1 > $(SPARES_WORK)/unmapped.txt
+	@if $(LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/spare_table.tcl NUM_CORES=1 RUN_LOG_NAME_STEM=spare_table_selftest \
+	    SPARE_USE_MAP=$(SPARES_WORK)/map_short.tsv SPARE_REVISION=$(REVISION) SPARE_DB=$(SPARES_WORK)/moved.odb \
+	    SPARE_TABLE=$(SPARES_WORK)/spares.tsv > $(SPARES_WORK)/table.log 2>&1; then \
+	  echo "spares-selftest: the generator passed a connected spare missing from the map"; exit 1; fi
+	@grep "^FAIL spare_use $$(cat $(SPARES_WORK)/unmapped.txt) is connected but not in the spare map" $(SPARES_WORK)/table.log || \
+	  { echo "spares-selftest: the unmapped spare not reported"; tail -n 5 $(SPARES_WORK)/table.log; exit 1; }
+else
 	@$(SPARE_TABLE_RUN) RUN_LOG_NAME_STEM=spare_table_selftest SPARE_DB=$(SPARES_WORK)/moved.odb \
 	  SPARE_TABLE=$(SPARES_WORK)/spares.tsv > $(SPARES_WORK)/table.log 2>&1 || { tail -n 5 $(SPARES_WORK)/table.log; exit 1; }
+endif
 	@if python3 scripts/check_handoff.py --spares $(SPARE_TABLE_COMMITTED) $(SPARES_WORK)/spares.tsv \
 	    > $(SPARES_WORK)/check.log 2>&1; then \
 	  echo "spares-selftest: the check passed a moved and a missing spare"; exit 1; fi
 	@grep '^FAIL spares_moved 1 \[.spare_match_0_nand2a' $(SPARES_WORK)/check.log && \
 	  grep '^FAIL spares_missing .* 1 missing \[.spare_hazard0_0_xor2' $(SPARES_WORK)/check.log || \
 	  { echo "spares-selftest: the moved or missing spare not reported"; cat $(SPARES_WORK)/check.log; exit 1; }
+ifneq ($(REVISION),)
+	@grep "^FAIL spares_use .* 1 listed otherwise \[.$$(cat $(SPARES_WORK)/unmapped.txt) net [^ ]* -> free" $(SPARES_WORK)/check.log || \
+	  { echo "spares-selftest: the unmapped spare not reported as free"; cat $(SPARES_WORK)/check.log; exit 1; }
+	awk -F'\t' -v OFS='\t' '!done && $$8 ~ /^register / { print $$1 > "$(SPARES_WORK)/unmarked.txt"; $$8 = "free"; done = 1 } 1' \
+	  $(SPARE_TABLE_COMMITTED) > $(SPARES_WORK)/unmarked.tsv
+	@if python3 scripts/check_handoff.py --spares $(SPARES_WORK)/unmarked.tsv $(SPARE_TABLE_BUILT) \
+	    > $(SPARES_WORK)/unmarked.log 2>&1; then \
+	  echo "spares-selftest: the check passed a used spare flop listed as free"; exit 1; fi
+	@grep "^FAIL spares_use .* 1 listed otherwise \[.$$(cat $(SPARES_WORK)/unmarked.txt) free -> register " $(SPARES_WORK)/unmarked.log || \
+	  { echo "spares-selftest: the spare flop listed as free not reported"; cat $(SPARES_WORK)/unmarked.log; exit 1; }
+endif
 	@echo "spares-selftest: the bad case fails as it must"
 
 # RELEASED ABSTRACT TABLE
