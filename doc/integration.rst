@@ -20,17 +20,20 @@ Release 1.3
 
 Release 1.3 is release 1.2 with one functional change made on metal alone.
 The HOLD bit, STATUS (0x028) bit 25, reads 1 once the hazard unit of either
-lane has held batch closes, and is cleared by the core functional reset,
-which a memory BIST run also applies. In release 1.2 the bit is reserved and
-reads 0. The change goes in as described under Metal-only ECO below. For the
+lane has held batch closes. It is cleared by the core functional reset, which
+a memory BIST run also applies, and not by ``hresetn`` alone. In release 1.2
+the bit is reserved and reads 0. When a STATUS read first shows HOLD is given
+in the specification, section "Configuration and status registers". The
+change goes in as described under Metal-only ECO below. For the
 top, the changes are these:
 
 - No pin and no abstract change. The revision changes M2 to M6 and V1 to V5
   inside the block, adds, removes, resizes and moves no cell, and leaves the
   pins, the M7 bands and the M8 and M9 grid as they are. The revision's
   sign-off holds the pins, their order and the outline against release 1.2's
-  final DEF, and ``make handoff-check REVISION=close_hold`` compares its
-  abstract with release 1.0's table: —. The top keeps the abstract it has.
+  final DEF. The revision's abstract is byte for byte that of release 1.2,
+  and ``make handoff-check REVISION=close_hold`` compares it with release
+  1.0's table: —. The top keeps the abstract it has.
 - The hand-off views are written again from the revision (``make handoff
   REVISION=close_hold``, in ``build/rev-close_hold/handoff/``). The GDS, the
   routed netlist, the SPEF and the three Liberty models change and are
@@ -58,22 +61,27 @@ of rise and fall, read from the model's tables at zero clock transition and
    * - SS
      - 401.7
      - 743.7
-     - —
-     - —
+     - 422.4
+     - 788.0
    * - TT
      - 268.9
      - 495.3
-     - —
-     - —
+     - 281.0
+     - 524.7
    * - FF
      - 194.8
      - 357.6
-     - —
-     - —
+     - 201.4
+     - 377.9
 
 Release 1.2's figures come from ``make handoff`` on the layout of
-``b6479d2``. In the revision's sign-off, ``hrdata[25]`` keeps — ps of setup
-at SS and — ps of hold at FF within its 1.8 ns budget.
+``b6479d2``, and release 1.3's from ``make handoff REVISION=close_hold`` on
+the revision built on it. The bit now comes from the new status register
+through spare gates, so its arcs grew by 3 to 6% (44.3 ps on the longer arc
+at SS), and ``hrdata[25]`` is now the slowest ``hrdata`` bit at every
+corner. In the revision's sign-off,
+``hrdata[25]`` keeps — ps of setup at SS and — ps of hold at FF within its
+1.8 ns budget.
 
 The change uses 63 spares: 5 flops and 58 gates (NOR2 15, NAND2 11, OAI21 9,
 BUFx4 9, AOI21 6, INV 6, AO22 2). By region, the AHB slave takes 18, lane 0
@@ -117,9 +125,10 @@ chain positions:
 
 The revision's chain-order description (``make chain-order
 REVISION=close_hold``) lists these flops under their registers, at the
-positions above. The revision's spare table, ``handoff/close_hold/—``, says
-in its ``holds`` column which register or net each of the 63 takes, and
-lists the other 2,217 spares as free for a later change. The hand-off check
+positions above. The revision's spare table (``kinneret_eft_spares.tsv`` in
+its hand-off views, committed as ``handoff/close_hold/—``) says in its
+``holds`` column which register or net each of the 63 takes, and lists the
+other 2,217 spares as free for a later change. The hand-off check
 fails on a used spare that the table lists as free.
 
 The chains keep their cells, so their lengths are unchanged. Note that a free
@@ -1357,8 +1366,8 @@ free, and ``make handoff-check`` holds the routed block to it.
 
 A change named NAME is kept in ``eco/NAME/``:
 
-- ``rtl.patch``, with the RTL change and its text in the specification,
-  and further patches for the model, the tests and the testbench;
+- ``rtl.patch`` with the RTL change, and further patches for the model, the
+  tests and the testbench;
 - ``bench.json``, which names the testbench of the revision's sign-off;
 - ``spares_barred.tsv``, the spares that the change may not use, each with
   its reason;

@@ -128,9 +128,10 @@ Release 1.3
 Release 1.3 adds the HOLD status bit to release 1.2 as a metal-only
 revision. HOLD is STATUS (0x028) bit 25, a sticky bit that is set in any
 core clock cycle in which the hazard unit of either lane holds batch closes,
-and is cleared by the core functional reset. Its text in the specification,
-the RTL and the tests are kept as patches in ``eco/close_hold/``. The base's
-RTL, scripts and masks stay those of release 1.2.
+and is cleared by the core functional reset (specification, section
+"Configuration and status registers"). The changes to the RTL, the model and
+the tests are kept as patches in ``eco/close_hold/`` and applied to a copy,
+so the base's RTL, scripts and masks stay those of release 1.2.
 
 - The change takes 63 spare cells: 5 flops for the five new registers and
   58 gates (NOR2 15, NAND2 11, OAI21 9, BUFx4 9, AOI21 6, INV 6, AO22 2).
@@ -139,6 +140,10 @@ RTL, scripts and masks stay those of release 1.2.
 - No cell is added, removed, resized or moved. The masks that change are M2
   to M6 and V1 to V5. M1, every cell layer, V6 and the layers above compare
   equal to release 1.2's (run 37).
+- ``hrdata[25]`` is now the slowest ``hrdata`` bit in the Liberty models,
+  788.0 ps from ``hclk`` at SS and 4 fF against 753.6 ps for the slowest
+  bit of release 1.2 (integration notes, section "Release 1.3"). The abstract is
+  byte for byte release 1.2's.
 - The cluster ``spare_ahb_4`` is barred for this change
   (``eco/close_hold/spares_barred.tsv``), after an M2 end-of-line conflict at
   its flop that three reroutes could not clear (run 32).
