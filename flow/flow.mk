@@ -161,27 +161,51 @@ check-floorplan-selftest: place
 	@echo "check-floorplan-selftest: the bad cases fail as they must"
 
 # SCAN CHAINS
-CHAIN_ORDER = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/chain_order.tcl \
+CHAIN_ORDER = $(LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/chain_order.tcl \
 	REGISTER_RECORD=$(abspath $(dir $(FLOW_NETLIST)))/registers.tsv
+CHAIN_BUILD = $(abspath $(LAYOUT_FLOW))
 
-# The description is written from the final database.
+# The description is written from the final layout into the layout's flow folder, where the chain
+# flush reads it. A revision's spare flops take the registers that its spare map gives them.
+ifneq ($(REVISION),)
+CHAIN_CASE_INPUT  = $(FINAL_DEF)
+CHAIN_CASE_LAYOUT = $(LAYOUT)
+CHAIN_SPARE_MAP   = $(abspath build/eco-$(REVISION))/map/spares_used.tsv
+CHAIN_ORDER      += CHAIN_REVISION=$(REVISION) CHAIN_SPARE_RECORD=$(abspath build/eco-$(REVISION))/synth/registers.tsv
+else
+CHAIN_CASE_INPUT  = $(CHAIN_BUILD)/placed.def
+CHAIN_CASE_LAYOUT = place
+endif
+
 .PHONY: chain-order
-chain-order: final
-	$(CHAIN_ORDER) RUN_LOG_NAME_STEM=chain_order CHAIN_DESIGN=$(abspath $(FLOW_BUILD))/final.def \
-	  CHAIN_ORDER=$(abspath $(FLOW_BUILD))/chain_order.tsv
+chain-order: $(LAYOUT)
+	$(CHAIN_ORDER) RUN_LOG_NAME_STEM=chain_order CHAIN_DESIGN=$(abspath $(LAYOUT_DEF)) \
+	  CHAIN_ORDER=$(CHAIN_BUILD)/chain_order.tsv $(if $(REVISION),CHAIN_SPARE_MAP=$(CHAIN_SPARE_MAP))
 
-# The bad case moves one scan input onto another chain. The check must fail on it.
+# The bad case moves one scan input onto another chain. The check must fail on it. In a revision
+# the spare map also gives the last register to a flop that the layout does not have, which must be
+# reported too.
 .PHONY: chain-order-selftest
-chain-order-selftest: place
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/scan_chain_broken_si.tcl RUN_LOG_NAME_STEM=chain_case \
-	  CASE_INPUT=$(abspath $(FLOW_BUILD))/placed.def CASE_OUTPUT=$(abspath $(FLOW_BUILD))/broken_chain.def
-	@if $(CHAIN_ORDER) RUN_LOG_NAME_STEM=chain_order_selftest CHAIN_DESIGN=$(abspath $(FLOW_BUILD))/broken_chain.def \
-	    CHAIN_ORDER=$(abspath $(FLOW_BUILD))/broken_chain_order.tsv > $(FLOW_BUILD)/chain_selftest.log 2>&1; then \
+chain-order-selftest: $(CHAIN_CASE_LAYOUT)
+	$(LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/scan_chain_broken_si.tcl RUN_LOG_NAME_STEM=chain_case \
+	  CASE_INPUT=$(CHAIN_CASE_INPUT) CASE_OUTPUT=$(CHAIN_BUILD)/broken_chain.def
+ifneq ($(REVISION),)
+	awk -F'\t' '{ line[NR] = $$0 } $$4 ~ /^register / { last = NR } \
+	  END { for (i = 1; i <= NR; i++) { if (i == last) sub(/^[^\t]*/, "spare_none_0_flop", line[i]); print line[i] } }' \
+	  $(CHAIN_SPARE_MAP) > $(CHAIN_BUILD)/broken_spare_map.tsv
+endif
+	@if $(CHAIN_ORDER) RUN_LOG_NAME_STEM=chain_order_selftest CHAIN_DESIGN=$(CHAIN_BUILD)/broken_chain.def \
+	    CHAIN_ORDER=$(CHAIN_BUILD)/broken_chain_order.tsv $(if $(REVISION),CHAIN_SPARE_MAP=$(CHAIN_BUILD)/broken_spare_map.tsv) \
+	    > $(CHAIN_BUILD)/chain_selftest.log 2>&1; then \
 	  echo "chain-order-selftest: the check passed a broken chain"; exit 1; \
 	fi
-	@grep -q '^FAIL connectivity' $(FLOW_BUILD)/chain_selftest.log || \
+	@grep -q '^FAIL connectivity' $(CHAIN_BUILD)/chain_selftest.log || \
 	  { echo "chain-order-selftest: broken chain not reported"; exit 1; }
-	@grep '^FAIL\|passed,' $(FLOW_BUILD)/chain_selftest.log
+ifneq ($(REVISION),)
+	@grep -q '^FAIL spare_registers .* on no chain .*spare_none_0_flop' $(CHAIN_BUILD)/chain_selftest.log || \
+	  { echo "chain-order-selftest: a mapped flop missing from the layout not reported"; exit 1; }
+endif
+	@grep '^FAIL\|passed,' $(CHAIN_BUILD)/chain_selftest.log
 	@echo "chain-order-selftest: the bad case fails as it must"
 
 # POWER SOURCES
