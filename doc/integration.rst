@@ -126,7 +126,7 @@ chain positions:
 The revision's chain-order description (``make chain-order
 REVISION=close_hold``) lists these flops under their registers, at the
 positions above. The revision's spare table (``kinneret_eft_spares.tsv`` in
-its hand-off views, committed as ``handoff/close_hold/—``) says in its
+its hand-off views, kept as ``handoff/close_hold/spares.tsv``) says in its
 ``holds`` column which register or net each of the 63 takes, and lists the
 other 2,217 spares as free for a later change. The hand-off check
 fails on a used spare that the table lists as free.
