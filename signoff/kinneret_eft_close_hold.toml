@@ -12,6 +12,15 @@ synth = "build/eco-close_hold/synth/kinneret_eft.v"
 def = "build/eco-close_hold/route/eco.def"
 gds = "build/eco-close_hold/route/eco.gds"
 
+# GENERATED FILES
+[[rebuilt]]
+committed = "handoff/close_hold/chain_order.tsv"
+built = "build/rev-close_hold/flow/chain_order.tsv"
+
+[[rebuilt]]
+committed = "handoff/close_hold/spares.tsv"
+built = "build/rev-close_hold/flow/spares.tsv"
+
 [frozen]
 start = "build/flow/final.def"
 keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
