@@ -1,6 +1,6 @@
 --- /dev/null
 +++ b/tb/close_hold_tb.sv
-@@ -0,0 +1,550 @@
+@@ -0,0 +1,933 @@
 +`timescale 1ns/1ps
 +
 +module close_hold_tb;
@@ -16,6 +16,8 @@
 +  localparam logic [11:0] ADDR_RESID   = 12'h014;
 +  localparam logic [11:0] ADDR_SEED    = 12'h020;
 +  localparam logic [11:0] ADDR_STATUS  = 12'h028;
++
++  localparam logic [31:0] ID_VALUE = 32'h4546_5400 + LANES;
 +
 +  localparam int BIT_LOADED = 24;
 +  localparam int BIT_HOLD = 25;
@@ -41,6 +43,20 @@
 +  localparam int BIST_PATIENCE = 4000;      // hclk cycles from the request to the end of the run
 +  localparam int QUIET_CYCLES = 400;
 +  localparam int RESET_HCLK = 16;           // past the snapshot age, so no read after the reset shows an older state
++  localparam int HELD_BATCH = 10;           // eight batches fill the update FIFO, the ninth waits in the hand-off
++  localparam int HOLD_FIRST_EDGE = 11;      // core_clk edges from taking the batch's last event to HOLD set in the lane
++  localparam int HOLD_LAST_EDGE = 12;       // the lane issues closes on every other edge
++  localparam int HOLD_CLEAR_EDGES = 3;      // hclk edges after that at which STATUS still shows 0
++  localparam int HOLD_SHOWN_EDGES = 7;      // snapshot in flight, then the next one
++  localparam int SETTLE_CYCLES = 200;
++  localparam int TRAFFIC_BATCHES = 8;
++  localparam int TRAFFIC_LEAD = 60;         // core cycles of traffic before each hresetn
++  localparam int HRESET_ERROR_EDGES = 5;    // hclk edges after hresetn at which core accesses end in ERROR
++  localparam int HRESET_HOLD_EDGE = 9;      // first edge at which STATUS shows the core's snapshot again
++  localparam int HRESET_LOADED_EDGE = 12;   // the configuration copy is in the second snapshot
++  localparam int CORE_ERROR_EDGES = 2;      // hclk edges after the core reset at which core accesses end in ERROR
++  localparam int CORE_OKAY_EDGE = 4;
++  localparam logic [31:0] POL_BOTH = 32'd3; // keeps both polarities like 0, but differs from the reset value
 +
 +  // DUT PORTS
 +  logic         evt_valid = 1'b0;
@@ -223,6 +239,99 @@
 +    if (error) fail($sformatf("AHB read of %03h ended in ERROR", address));
 +  endtask
 +
++  // BACK-TO-BACK TRANSFERS
++  // The first address phase is driven in the cycle in which the sequence is called, so it can
++  // meet the first edge after a reset. Each transfer keeps the edge that took its address,
++  // counted from the call, and the time of that edge.
++  localparam int SEQUENCE_DEPTH = 32;
++
++  bit          sequence_write [SEQUENCE_DEPTH];
++  logic [11:0] sequence_address [SEQUENCE_DEPTH];
++  logic [31:0] sequence_data [SEQUENCE_DEPTH];
++  int          sequence_edge [SEQUENCE_DEPTH];
++  realtime     sequence_time [SEQUENCE_DEPTH];
++  bit          sequence_error [SEQUENCE_DEPTH];
++  logic [31:0] sequence_read [SEQUENCE_DEPTH];
++  int          sequence_count = 0;
++
++  task automatic sequence_add(input bit write, input logic [11:0] address, input logic [31:0] data = 32'd0);
++    if (sequence_count == SEQUENCE_DEPTH) fail("more transfers than the sequence holds");
++    sequence_write[sequence_count] = write;
++    sequence_address[sequence_count] = address;
++    sequence_data[sequence_count] = data;
++    sequence_count++;
++  endtask
++
++  task automatic sequence_drive(input int index);
++    if (index < sequence_count) begin
++      hsel = 1'b1;
++      haddr = sequence_address[index];
++      htrans = 2'b10;
++      hwrite = sequence_write[index];
++      hsize = 3'b010;
++    end else begin
++      hsel = 1'b0;
++      htrans = 2'b00;
++      hwrite = 1'b0;
++    end
++  endtask
++
++  task automatic sequence_run();
++    int next;
++    int pending;
++    int edges;
++    int waits;
++    bit ready;
++    next = 0;
++    pending = -1;
++    edges = 0;
++    waits = 0;
++    #(DRIVE_DELAY);
++    sequence_drive(0);
++    while (next < sequence_count || pending >= 0) begin
++      @(negedge hclk);
++      ready = (hreadyout === 1'b1);
++      if (ready && pending >= 0) begin
++        sequence_error[pending] = (hresp !== 1'b0);
++        sequence_read[pending] = hrdata;
++        if (!sequence_error[pending] && !sequence_write[pending] && $isunknown(hrdata)) begin
++          fail($sformatf("AHB read of %03h returned %08h", sequence_address[pending], hrdata));
++        end
++        pending = -1;
++      end
++      @(posedge hclk);
++      edges++;
++      if (!ready) begin
++        waits++;
++        if (waits > AHB_PATIENCE) fail("hreadyout low too long in a transfer sequence");
++      end else begin
++        waits = 0;
++        if (next < sequence_count) begin
++          sequence_edge[next] = edges;
++          sequence_time[next] = $realtime;
++          pending = next;
++          next++;
++        end
++        #(DRIVE_DELAY);
++        hwdata = (pending >= 0 && sequence_write[pending]) ? sequence_data[pending] : 32'd0;
++        sequence_drive(next);
++      end
++    end
++  endtask
++
++  function automatic string sequence_line(input int index);
++    string kind;
++    string response;
++    kind = sequence_write[index] ? "write" : "read";
++    response = response_name(sequence_error[index]);
++    return $sformatf("%s %03h at edge %0d: %s %08h", kind, sequence_address[index], sequence_edge[index], response,
++                     sequence_read[index]);
++  endfunction
++
++  task automatic sequence_show();
++    for (int i = 0; i < sequence_count; i++) $display("  %s", sequence_line(i));
++  endtask
++
 +  // STATUS CHECKS
 +  // A quiet core has its active slots in [6:0], an empty event buffer and seed queue, and the
 +  // configuration loaded.
@@ -286,6 +395,7 @@
 +  // EVENTS
 +  int timestamp = 1000;
 +  int accepted = 0;
++  realtime taken_time = 0.0;                // edge that took the last event
 +
 +  // Columns alternate between 8 and 9 and rows step through 7, 8 and 9 of the patch, so every
 +  // batch centroid stays within two pixels of the patch centre and no re-base moves the track.
@@ -318,6 +428,7 @@
 +        @(posedge core_clk);
 +      end
 +      @(posedge core_clk);
++      taken_time = $realtime;
 +      #(DRIVE_DELAY);
 +      evt_valid = 1'b0;
 +      if (refused == BLOCKED_CYCLES) begin
@@ -416,6 +527,145 @@
 +    status_expect(1'b1, lane + 1, "after the output drained (the bit is sticky)");
 +  endtask
 +
++  // HOLD TIMING
++  // With the output stalled from an idle block, the close of the tenth batch is held and HOLD is
++  // set at the eleventh or twelfth core_clk edge after the edge that takes its last event. STATUS
++  // must still read 0 at the first three hclk edges after the eleventh and must read 1 from the
++  // seventh after the twelfth.
++  realtime hclk_last = 0.0;
++  realtime hclk_period_seen = 0.0;
++
++  always @(posedge hclk) begin
++    hclk_period_seen = $realtime - hclk_last;
++    hclk_last = $realtime;
++  end
++
++  function automatic int edges_after(input realtime start, input realtime edge_time);
++    if (edge_time <= start) return 0;
++    return int'($floor((edge_time - start - 0.0005) / hclk_period_seen)) + 1;
++  endfunction
++
++  function automatic string response_name(input bit error);
++    if (error) return "ERROR";
++    return "OKAY";
++  endfunction
++
++  task automatic hold_set_timed();
++    int origin_x;
++    int origin_y;
++    bit blocked;
++    realtime held_first;
++    realtime held_last;
++    seed_words = 0;
++    update_words = 0;
++    accepted = 0;
++    expected_slot = 0;
++    origin_x = CENTRE_X - 8;
++    origin_y = CENTRE_Y - 8;
++    phase = "seed lane 0";
++    seed_track(CENTRE_X, 0);
++    status_expect(1'b0, 1, "with the track seeded and no event sent");
++
++    phase = "stall before the held close";
++    @(posedge core_clk);
++    #(DRIVE_DELAY);
++    upd_ready = 1'b0;
++    send_events(origin_x, origin_y, (HELD_BATCH - 1) * BATCH_SIZE, STALL_SPACING, blocked);
++    if (blocked) fail($sformatf("evt_ready held low before %0d batches had closed", HELD_BATCH - 1));
++    repeat (SETTLE_CYCLES) @(posedge core_clk);
++    status_expect(1'b0, 1, $sformatf("with %0d batches closed during an output stall", HELD_BATCH - 1));
++
++    phase = "held close";
++    send_events(origin_x, origin_y, BATCH_SIZE - 1, STALL_SPACING, blocked);
++    send_events(origin_x, origin_y, 1, 2, blocked);
++    if (blocked) fail("evt_ready held low before the held close");
++    repeat (HOLD_FIRST_EDGE) @(posedge core_clk);
++    held_first = $realtime;
++    repeat (HOLD_LAST_EDGE - HOLD_FIRST_EDGE) @(posedge core_clk);
++    held_last = $realtime;
++    sequence_count = 0;
++    repeat (12) sequence_add(1'b0, ADDR_STATUS);
++    sequence_run();
++    for (int i = 0; i < sequence_count; i++) begin
++      if (sequence_error[i] || (edges_after(held_first, sequence_time[i]) <= HOLD_CLEAR_EDGES && sequence_read[i][BIT_HOLD] !== 1'b0)
++          || (edges_after(held_last, sequence_time[i]) >= HOLD_SHOWN_EDGES && sequence_read[i][BIT_HOLD] !== 1'b1)) begin
++        sequence_show();
++        fail($sformatf("STATUS read %0d hclk edges after the held close: %s %08h; HOLD must read 0 up to edge %0d and 1 from edge %0d",
++                       edges_after(held_last, sequence_time[i]), response_name(sequence_error[i]), sequence_read[i],
++                       HOLD_CLEAR_EDGES, HOLD_SHOWN_EDGES));
++      end
++    end
++    for (int i = 0; i < sequence_count; i++) begin
++      if (sequence_read[i][BIT_HOLD] === 1'b1) begin
++        $display("HOLD read 1 first %0d hclk edges after the held close", edges_after(held_last, sequence_time[i]));
++        break;
++      end
++    end
++  endtask
++
++  task automatic hold_drain();
++    phase = "drain";
++    @(posedge core_clk);
++    #(DRIVE_DELAY);
++    upd_ready = 1'b1;
++    wait_words(1, accepted / BATCH_SIZE);
++    status_expect(1'b1, 1, "after the output drained (the bit is sticky)");
++  endtask
++
++  // RESET RULES
++  // After hresetn alone, accesses that need the core end in ERROR up to edge 5, STATUS reads 0
++  // at edges 6 to 8, and from edge 9 on it shows the core's snapshot, whose HOLD the hclk reset
++  // has not touched. Bit 24 follows at edge 12. Edges count from the first one with hresetn high.
++  task automatic hreset_rule(input bit hold);
++    int edge_number;
++    bit wrong;
++    for (int i = 0; i < sequence_count; i++) begin
++      edge_number = sequence_edge[i];
++      case (sequence_address[i])
++        ADDR_STATUS, ADDR_SEED: begin
++          if (edge_number <= HRESET_ERROR_EDGES) begin
++            wrong = !sequence_error[i];
++          end else if (sequence_address[i] == ADDR_SEED) begin
++            wrong = sequence_error[i];
++          end else if (edge_number < HRESET_HOLD_EDGE) begin
++            wrong = sequence_error[i] || sequence_read[i] !== 32'd0;
++          end else begin
++            wrong = sequence_error[i] || sequence_read[i][BIT_HOLD] !== hold
++                    || sequence_read[i][BIT_LOADED] !== (edge_number >= HRESET_LOADED_EDGE);
++          end
++        end
++        default: begin
++          wrong = sequence_error[i];
++        end
++      endcase
++      if (wrong) begin
++        sequence_show();
++        fail($sformatf("after hresetn alone with HOLD %0d: %s", hold, sequence_line(i)));
++      end
++    end
++  endtask
++
++  // After a core reset, accesses that need the core end in ERROR at the first two edges and
++  // complete from the fourth, and every STATUS read that completes shows HOLD cleared.
++  task automatic core_reset_rule();
++    int edge_number;
++    bit wrong;
++    for (int i = 0; i < sequence_count; i++) begin
++      edge_number = sequence_edge[i];
++      if (sequence_address[i] == ADDR_STATUS) begin
++        wrong = (edge_number <= CORE_ERROR_EDGES && !sequence_error[i])
++                || (edge_number >= CORE_OKAY_EDGE && sequence_error[i])
++                || (!sequence_error[i] && sequence_read[i][BIT_HOLD] !== 1'b0);
++      end else begin
++        wrong = sequence_error[i];
++      end
++      if (wrong) begin
++        sequence_show();
++        fail($sformatf("after a core reset with HOLD set: %s", sequence_line(i)));
++      end
++    end
++  endtask
++
 +  // RESETS
 +  task automatic start_up();
 +    logic [31:0] id;
@@ -428,7 +678,7 @@
 +    core_rst_n = 1'b1;
 +    monitor_on = 1'b1;
 +    ahb_read(ADDR_ID, id);
-+    if (id !== 32'h4546_5400 + LANES) fail($sformatf("ID read %08h", id));
++    if (id !== ID_VALUE) fail($sformatf("ID read %08h", id));
 +  endtask
 +
 +  task automatic configure();
@@ -437,6 +687,25 @@
 +    ahb_write(ADDR_TIMEOUT, 32'd0);
 +    ahb_write(ADDR_RESID, 32'd0);
 +    repeat (SNAPSHOT_HCLK) @(posedge hclk);
++  endtask
++
++  // hresetn alone, for one hclk edge and four core_clk edges. The caller's next transfer meets
++  // the first edge with hresetn high.
++  int core_edges_hreset_low = 0;
++
++  always @(posedge core_clk) begin
++    if (!hresetn) core_edges_hreset_low++;
++  end
++
++  task automatic hclk_reset();
++    @(posedge hclk);
++    #(DRIVE_DELAY);
++    hresetn = 1'b0;
++    core_edges_hreset_low = 0;
++    @(posedge hclk);
++    while (core_edges_hreset_low < 4) @(posedge hclk);
++    #(DRIVE_DELAY);
++    hresetn = 1'b1;
 +  endtask
 +
 +  task automatic core_reset();
@@ -516,10 +785,118 @@
 +    end
 +  endtask
 +
++  // HCLK RESET IN TRAFFIC
++  // Two rounds, the second shifted by one edge with an ID read, so that STATUS is read at every
++  // edge from 1 to 9 after hresetn rises.
++  task automatic run_hold_hreset();
++    bit blocked;
++    hold_set_timed();
++    hold_drain();
++
++    phase = "hresetn in traffic";
++    fork
++      send_events(CENTRE_X - 8, CENTRE_Y - 8, TRAFFIC_BATCHES * BATCH_SIZE, STALL_SPACING, blocked);
++      for (int round = 0; round < 2; round++) begin
++        repeat (TRAFFIC_LEAD) @(posedge core_clk);
++        hclk_reset();
++        sequence_count = 0;
++        if (round == 1) sequence_add(1'b0, ADDR_ID);
++        repeat (14) sequence_add(1'b0, ADDR_STATUS);
++        sequence_run();
++        sequence_show();
++        hreset_rule(1'b1);
++        if (round == 1 && sequence_read[0] !== ID_VALUE) fail($sformatf("ID at the first edge after hresetn: %s", sequence_line(0)));
++      end
++    join
++    if (blocked) fail("evt_ready held low through hresetn");
++    wait_words(1, accepted / BATCH_SIZE);
++    status_expect(1'b1, 1, "after hresetn alone (the core keeps the bit)");
++  endtask
++
++  // FIRST ACCESS AFTER EACH RESET
++  task automatic run_first_access();
++    int okay_reads;
++    realtime start;
++
++    ahb_write(ADDR_CTRL, POL_BOTH);
++    hold_set_timed();
++    hold_drain();
++
++    // hresetn
++    phase = "first access after hresetn";
++    hclk_reset();
++    sequence_count = 0;
++    sequence_add(1'b0, ADDR_STATUS);
++    sequence_add(1'b1, ADDR_SEED, {4'd0, 12'd3000, 4'd0, 12'd3000});
++    sequence_add(1'b0, ADDR_CTRL);
++    sequence_add(1'b1, ADDR_CTRL, POL_BOTH);
++    sequence_add(1'b0, ADDR_CTRL);
++    sequence_add(1'b0, ADDR_ID);
++    repeat (4) sequence_add(1'b0, ADDR_STATUS);
++    sequence_run();
++    sequence_show();
++    hreset_rule(1'b1);
++    if (sequence_read[2] !== 32'd0 || sequence_read[4] !== POL_BOTH || sequence_read[5] !== ID_VALUE) begin
++      fail("CTRL must read its reset value 0 after hresetn and then the value written, and ID its value");
++    end
++    wait_words(1, accepted / BATCH_SIZE);
++    status_expect(1'b1, 1, "after hresetn alone (the core keeps the bit)");
++
++    // Core reset
++    phase = "first access after a core reset";
++    @(posedge core_clk);
++    #(DRIVE_DELAY);
++    core_rst_n = 1'b0;
++    repeat (4) @(posedge hclk);
++    @(posedge hclk);
++    #(DRIVE_DELAY);
++    core_rst_n = 1'b1;
++    sequence_count = 0;
++    sequence_add(1'b0, ADDR_STATUS);
++    sequence_add(1'b0, ADDR_CTRL);
++    sequence_add(1'b0, ADDR_ID);
++    repeat (8) sequence_add(1'b0, ADDR_STATUS);
++    sequence_run();
++    sequence_show();
++    core_reset_rule();
++    if (sequence_read[1] !== POL_BOTH || sequence_read[2] !== ID_VALUE) begin
++      fail("CTRL must keep its value through a core reset, and ID read its value");
++    end
++    hold_expect_cleared("a core reset", LOAD_PATIENCE);
++
++    // Memory BIST end
++    // The end of a run is not seen at the ports, so STATUS and CTRL are read back to back through
++    // it. STATUS ends in ERROR until the crossings leave reset and then shows HOLD cleared.
++    hold_set_timed();
++    phase = "first access after memory BIST";
++    start_bist();
++    okay_reads = 0;
++    start = $realtime;
++    while (okay_reads < 4) begin
++      sequence_count = 0;
++      sequence_add(1'b0, ADDR_STATUS);
++      sequence_add(1'b0, ADDR_CTRL);
++      sequence_run();
++      if (sequence_error[1] || sequence_read[1] !== POL_BOTH) fail($sformatf("CTRL during memory BIST: %s", sequence_line(1)));
++      if (!sequence_error[0]) begin
++        if (okay_reads == 0) $display("first STATUS read after memory BIST: %s", sequence_line(0));
++        okay_reads++;
++        if (sequence_read[0][BIT_HOLD] !== 1'b0) fail($sformatf("HOLD set after memory BIST: %s", sequence_line(0)));
++      end else if (okay_reads > 0) begin
++        fail($sformatf("STATUS ended in ERROR after memory BIST had let it complete: %s", sequence_line(0)));
++      end
++      if ($realtime - start > BIST_PATIENCE * hclk_period) fail("STATUS still ends in ERROR long after the BIST request");
++    end
++    hold_expect_cleared("memory BIST", LOAD_PATIENCE);
++    bist_expect_done();
++  endtask
++
 +  // SEQUENCES
 +  initial begin
 +    if (!$value$plusargs("test=%s", test_name)) test_name = "hold";
-+    if (test_name != "hold" && test_name != "hold_reset") fail($sformatf("unknown test %s", test_name));
++    if (test_name != "hold" && test_name != "hold_reset" && test_name != "hold_hreset" && test_name != "first_access") begin
++      fail($sformatf("unknown test %s", test_name));
++    end
 +    $display("run %s, core_clk period %0.3f ns", test_name, core_period);
 +    start_up();
 +
@@ -542,6 +919,12 @@
 +        start_bist();
 +        hold_expect_cleared("memory BIST", BIST_PATIENCE);
 +        bist_expect_done();
++      end
++      "hold_hreset": begin
++        run_hold_hreset();
++      end
++      "first_access": begin
++        run_first_access();
 +      end
 +    endcase
 +
