@@ -319,3 +319,64 @@ first run.
      - signoff equiv, rtl and gatesim on the ECO configuration; the
        qualification bench on the base netlist (must fail) and the ECO
        netlist; chain flush on the ECO netlist
+
+Close-hold revision (release 1.3)
+---------------------------------
+
+These cases come from the HOLD status bit that release 1.3 adds on metal (the
+specification's Configuration and status registers section and its table of
+accesses after a reset).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - ``hresetn`` alone, with HOLD set and traffic running, resets the STATUS
+       register but not the lanes' bits. A read just after the reset shows
+       HOLD 0 for a hold that is still recorded, and software takes it as
+       cleared.
+     - moderate
+     - HOLD stays in the core and only the core functional reset clears it.
+       The specification states what each read shows after ``hresetn``
+       alone: ERROR to edge 5, 0 at edges 6 to 8, HOLD again from edge 9.
+     - ``test=hold_hreset`` (two resets in traffic, STATUS read at every edge
+       from 1 to 9), in the revision's bench and in ``close_hold_tb`` on the
+       routed revision netlist
+   * - H2
+     - An access in the first hclk cycle after ``hresetn``, ``core_rst_n`` or
+       the end of a BIST run completes while the crossings are still in
+       reset, or reads a stale HOLD from the STATUS register.
+     - serious
+     - Accesses that need the core end in ERROR until the hclk side has seen
+       the core side released, and STATUS reads 0 until the first snapshot;
+       configuration registers answer at once.
+     - ``test=first_access`` (STATUS, SEED, CTRL and ID from the first edge
+       after each reset, with HOLD set before it)
+   * - H3
+     - A memory BIST run starts while a lane holds a close with a word
+       stalled at the output. If HOLD survived the run, software would see a
+       hold from before it.
+     - moderate
+     - The lanes' bits take the lane's registered reset, which the BIST
+       functional reset drives; STATUS ends in ERROR while the run lasts.
+     - ``test=hold_reset`` (BIST with HOLD set and a word on hold),
+       ``test=first_access`` (STATUS and CTRL read back to back through the
+       end of the run)
+   * - H4
+     - HOLD crosses from core_clk to hclk. Sampled outside the snapshot
+       handshake it could be metastable, or show a different snapshot than
+       the other STATUS fields.
+     - serious
+     - HOLD is one more bit of the core-side snapshot register, held from the
+       request toggle to its acknowledgement and taken after the synchronized
+       toggle. Its spare flop, ``spare_ahb_7_flop`` (``u_ahb.snap_bus[46]``),
+       is a qualified crossing in the revision's sign-off configuration
+       (``kinneret_eft_close_hold``), with its written reason.
+     - signoff ``crossings`` on the revision; the seven-edge bound in
+       ``test=hold_hreset`` and ``test=first_access``
