@@ -381,6 +381,15 @@ runs that decided something are beside this file.
      - none
      - 0
      - 31,582
+   * - 40 own checks on the revision
+     - ``a64b9b6``, close-hold revision on the layout of ``b6479d2``
+     - own checks and bad cases on the revision and the base, all passed
+     - not timed
+     - not timed
+     - capture +4.7 ps SS, +5.0 ps FF
+     - none
+     - 0
+     - 31,582
 
 Area is placed cell area plus macro area. Run 04 came before the lane's second
 hand-off register (179 more flops a lane), which run 05 adds; its ten failing
