@@ -136,8 +136,11 @@ What was not checked
 --------------------
 
 - The worst-path tables and IR maps of the revision need its full sign-off
-  run, whose last folder (``build/signoff-close_hold``) is older than the
-  current routed files. They were not run.
+  run, whose last folder (``build/signoff-close_hold``, run 37) is older than
+  the current routed files. ``make worst-paths ir-maps`` with their bad cases
+  and REVISION set ran on that folder only to show that they read it and
+  write under ``build/rev-close_hold``, and their tables and maps were not
+  judged.
 - The mask bad cases write their GDS copies into the ECO stage's folder
   (``build/eco-close_hold/route/mask-selftest``), not under
   ``build/rev-close_hold``, and the stage's GDS is kept from being streamed
