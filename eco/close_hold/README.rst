@@ -3,8 +3,10 @@ Close hold status
 
 The change adds a sticky status bit, HOLD, at STATUS (0x028) bit 25. It is
 set in any core clock cycle in which the hazard unit of a lane holds batch
-closes and is cleared by the core functional reset. The specification's text
-is part of ``rtl.patch`` (section "Configuration and status registers").
+closes and is cleared by the core functional reset. It is released as
+release 1.3, a metal-only revision of release 1.2. The specification gives
+its rules (sections "Configuration and status registers" and "Clocks, resets
+and modes"), and ``rtl.patch`` changes the RTL alone.
 
 Each lane's hazard unit keeps one register, set when its close hold is
 asserted (``close_go`` low) and cleared by the lane's registered reset. The
@@ -36,11 +38,11 @@ cross to hclk like the other snapshot fields.
 Why it exists
 -------------
 
-The change is not released. We use it to qualify the metal-only ECO stage on
-a change shaped like a real fix: it needs spare flops in both hazard regions
-and in the AHB region, on three clock groups, and spare gates of several
-kinds, and its result is seen at the AHB port, where a testbench can check
-it.
+The change first qualified the metal-only ECO stage on a change shaped like a
+real fix: it needs spare flops in both hazard regions and in the AHB region,
+on three clock groups, and spare gates of several kinds, and its result is
+seen at the AHB port, where a testbench can check it. It is now released as
+release 1.3.
 
 Test cases
 ----------
@@ -53,7 +55,8 @@ because it keeps no pipeline timing. ``model.patch`` therefore takes bit 25
 out of the model's STATUS mask (``0x011FFF7F``) and carries the cases that
 ``model/gen_cases.py`` writes with it, in which only the 53 STATUS mask words
 change. The release cases in ``tests/cases`` stay as they are. HOLD itself is
-checked by the change's own tests, ``hold`` and ``hold_reset``.
+checked by the change's own tests, ``hold``, ``hold_reset``, ``hold_hreset``
+and ``first_access``.
 
 Applying it
 -----------
@@ -93,11 +96,11 @@ changes.
 Testbenches
 -----------
 
-The tests ``hold`` and ``hold_reset`` exist twice, with the same steps:
+The four tests exist twice, with the same steps:
 
 - ``close_hold_tb`` (``bench.patch``) is the ECO stage's own testbench. The
-  stage applies ``bench.patch`` alone and runs the two tests on the routed
-  ECO netlist and on the base netlist.
+  stage applies ``bench.patch`` alone and runs the tests on the routed ECO
+  netlist, and ``hold`` on the base netlist, where it must fail.
 - ``release_bench.patch`` adds them to the copy's ``tb/eft_tb.sv``, where
   they use the release testbench's AHB, event, stall, reset and TAP tasks.
 
@@ -111,12 +114,27 @@ to end done with no failure. The BIST run resets the core while lane 0 has
 a word on hold, so the release testbench's check of held words is off until
 the run has ended.
 
+``hold_hreset`` and ``first_access`` first set HOLD at a known cycle: with the
+output stalled from an idle block, nine batches of the lane 0 track must leave
+HOLD clear, and the tenth is held. STATUS is read back to back from there and
+must show 0 up to the third hclk edge after the hold and 1 from the seventh.
+``hold_hreset`` then drains the output and, with events running, pulses
+``hresetn`` alone twice at its shortest length. STATUS is read from the first
+edge after each reset, shifted by one edge the second time, and every read
+must follow the specification's rule (ERROR to edge 5, 0 at edges 6 to 8, HOLD
+1 from edge 9). HOLD must still read 1 at the end. ``first_access`` makes an
+access in the first hclk cycle after each reset ends, with HOLD set before
+it: STATUS, SEED, CTRL and ID after ``hresetn`` alone, and STATUS, CTRL and ID
+after a core reset. The end of a memory BIST run is not seen at the ports, so
+STATUS and CTRL are read back to back through it. CTRL is set to 3 (both
+polarities, like 0), so that a read shows whether it kept its value.
+
 The sign-off configuration (``signoff/kinneret_eft_close_hold.toml``) takes
 its design bench from ``bench.json``, and its goals read the throughput
 figures only from that bench. The figures come from the release testbench's
 ``workload`` and ``stream`` runs. The design bench is therefore the copy's
-``eft_tb`` with four runs: ``hold``, ``hold_reset``, and ``workload`` and
-``stream`` with the copy's cases. The gate simulation runs all four on the
+``eft_tb`` with six runs: the four tests above, and ``workload`` and
+``stream`` with the copy's cases. The gate simulation runs all six on the
 synthesized and routed ECO netlists. The twelve release runs stay in the
 configuration as an extra bench for coverage and mutants.
 
@@ -133,6 +151,13 @@ configuration as an extra bench for coverage and mutants.
    * - ``hold_reset``
      - pass, 10,907 cycles
      - fails on HOLD in both lanes and before memory BIST
+   * - ``hold_hreset``
+     - pass, 3,732 cycles
+     - fails: HOLD still 0 seven hclk edges after the held close, after the
+       drain and from edge 9 after ``hresetn``
+   * - ``first_access``
+     - pass, 6,290 cycles
+     - fails: the same, and HOLD 0 before memory BIST
 
 What it must show
 -----------------
@@ -168,9 +193,11 @@ Results
      - 12 pass
      - 12 pass with the copy's cases, cycle counts equal; 6 fail on bit 25
        with the release cases
-   * - Change's own testbench (``hold``, ``hold_reset``)
-     - ``hold`` misses bit 25 alone on the base's routed netlist
-     - 2 pass on the RTL and on the routed ECO netlist
+   * - Change's own testbench, four tests
+     - each fails on HOLD on the base's routed netlist, ``hold`` on bit 25
+       alone
+     - 4 pass on the RTL, the synthesized netlist and the routed ECO
+       netlist
    * - Equivalence of the routed ECO netlist with the patched RTL
      -
      - proved (``eco-patch-equiv-routed``, 36 s)
