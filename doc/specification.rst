@@ -581,7 +581,11 @@ until the hclk side has seen the core side released. They end in ERROR at the
 first two hclk rising edges after the core_clk edge that releases the core
 side and complete from the third. STATUS then reads 0 in every field for three
 edges, until the first snapshot arrives. ``cfg_loaded`` (STATUS bit 24) also
-falls after ``hresetn`` alone, until the reset values have arrived.
+falls after ``hresetn`` alone, until the reset values have arrived. As the
+core enters reset (``core_rst_n`` or the start of a BIST run), the snapshot
+in flight can be replaced by its reset value before the hclk side is reset,
+so the last STATUS reads that complete before the ERROR responses can read 0
+in every field, HOLD included.
 
 .. list-table:: Accesses after a reset ends
    :header-rows: 1
