@@ -1,6 +1,6 @@
 --- /dev/null
 +++ b/tb/close_hold_tb.sv
-@@ -0,0 +1,933 @@
+@@ -0,0 +1,934 @@
 +`timescale 1ns/1ps
 +
 +module close_hold_tb;
@@ -745,7 +745,8 @@
 +  endtask
 +
 +  // Starts memory BIST from the TAP and returns once STATUS reads end in ERROR, the core being
-+  // held in reset. Until then bit 25 must stay set.
++  // held in reset. Until then bit 25 must stay set. As the core enters reset, the snapshot in
++  // flight can be replaced by its reset value, so the last reads may show 0 in every field.
 +  task automatic start_bist();
 +    logic [31:0] captured;
 +    logic [31:0] status;
@@ -759,7 +760,7 @@
 +    forever begin
 +      ahb_transfer(1'b0, ADDR_STATUS, 32'd0, status, error);
 +      if (error) break;
-+      if (status[BIT_HOLD] !== 1'b1) begin
++      if (status[BIT_HOLD] !== 1'b1 && status !== 32'd0) begin
 +        fail($sformatf("STATUS bit 25 (HOLD) fell to 0 before memory BIST started (STATUS %08h)", status));
 +      end
 +      if ($realtime - start > AHB_PATIENCE * hclk_period) begin

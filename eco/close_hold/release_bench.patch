@@ -58,7 +58,7 @@
      xfer_count = 0;
    endtask
  
-@@ -1904,6 +1916,553 @@
+@@ -1904,6 +1916,555 @@
      end
    endtask
  
@@ -297,7 +297,9 @@
 +
 +    // Memory BIST
 +    // The run holds the core in reset while lane 0 still has a word on hold, so the held-word
-+    // check is off until it ends. STATUS reads end in ERROR once it has started.
++    // check is off until it ends. STATUS reads end in ERROR once it has started. As the core
++    // enters reset, the snapshot in flight can be replaced by its reset value, so the last reads
++    // before that may show 0 in every field.
 +    hold_phase(0, 1'b0);
 +    bist_drops_words = 1'b1;
 +    bist_request(1'b1);
@@ -305,7 +307,7 @@
 +    forever begin
 +      ahb_fetch(ADDR_STATUS, value, response);
 +      if (response === 1'b1) break;
-+      if (value[HOLD_BIT] !== 1'b1) begin
++      if (value[HOLD_BIT] !== 1'b1 && value !== 32'd0) begin
 +        fail($sformatf("STATUS bit 25 (HOLD) fell to 0 before memory BIST started (STATUS %08h)", value));
 +        return;
 +      end
@@ -571,7 +573,7 @@
 +    forever begin
 +      ahb_fetch(ADDR_STATUS, value, response);
 +      if (response === 1'b1) break;
-+      if (value[HOLD_BIT] !== 1'b1) begin
++      if (value[HOLD_BIT] !== 1'b1 && value !== 32'd0) begin
 +        fail($sformatf("STATUS bit 25 (HOLD) fell to 0 before memory BIST started (STATUS %08h)", value));
 +        return;
 +      end
@@ -612,7 +614,7 @@
    // MAIN
    initial begin
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-@@ -1913,6 +2472,10 @@
+@@ -1913,6 +2474,10 @@
        "resets":      run_resets();
        "mbist":       run_mbist();
        "mbist_fault": run_mbist_fault();
