@@ -390,6 +390,15 @@ runs that decided something are beside this file.
      - none
      - 0
      - 31,582
+   * - 41 revision record
+     - ``303af31``, close-hold revision on the layout of ``b6479d2``
+     - whole sign-off of the revision with ``--record``, SIGNOFF PASS
+     - +32.8
+     - 0
+     - +5.4 ps, every mode
+     - none
+     - 0
+     - 31,582
 
 Area is placed cell area plus macro area. Run 04 came before the lane's second
 hand-off register (179 more flops a lane), which run 05 adds; its ten failing
