@@ -399,6 +399,15 @@ runs that decided something are beside this file.
      - none
      - 0
      - 31,582
+   * - 42 revision DRC draws
+     - ``303af31``, close-hold revision on the layout of ``b6479d2``
+     - deck, default draw of run 41, seed 23 and seeds 101 to 112
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - no judged marker in 14 draws, 95.7% of the die
+     - 31,582
 
 Area is placed cell area plus macro area. Run 04 came before the lane's second
 hand-off register (179 more flops a lane), which run 05 adds; its ten failing

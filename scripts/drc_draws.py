@@ -7,7 +7,7 @@ import sys
 
 WINDOWS = re.compile(r"the deck ran on (\d+) of the die's (\d+) windows")
 STOCK = re.compile(r"(\d+) markers lie in (\d+) rules that stock blocks break too")
-LAYOUT_FILES = ("build/flow/final.def", "build/flow/final.gds")
+LAYOUT_FILES = ["build/flow/final.def", "build/flow/final.gds"]
 TARGET = 0.95
 
 
@@ -56,12 +56,24 @@ def read_draw(folder):
         "stock": stock_markers,
         "rules": int(stock.group(2)) if stock else 0,
         "seconds": seconds,
-        "layout": tuple(report.get("inputs", {}).get(name) for name in LAYOUT_FILES),
+        "layout": layout_of(path, report),
     }
+
+
+# A draw must name the hashes of the layout it read, so that draws of another layout never count.
+def layout_of(path, report):
+    inputs = report.get("inputs", {})
+    missing = [name for name in LAYOUT_FILES if not inputs.get(name)]
+    if missing:
+        fail(f"{path}: no hash of {', '.join(missing)} among the inputs read")
+    return tuple(inputs[name] for name in LAYOUT_FILES)
 
 
 def main():
     folders = sys.argv[1:]
+    if folders[:1] == ["--layout"]:
+        LAYOUT_FILES[:] = folders[1:3]
+        folders = folders[3:]
     if not folders:
         fail("no draw folders given")
     draws = [read_draw(folder) for folder in folders]
