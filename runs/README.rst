@@ -408,6 +408,25 @@ runs that decided something are beside this file.
      - none
      - no judged marker in 14 draws, 95.7% of the die
      - 31,582
+   * - 43 release 1.3
+     - ``312c2df``, base of ``b6479d2`` and the close-hold revision
+     - base SIGNOFF PASS under the release bars; revision SIGNOFF FAIL (coverage,
+       mutants of a six-run design bench), its own checks all passed
+     - +32.8
+     - 0
+     - +5.4 ps, every mode
+     - none
+     - 0
+     - 31,582
+   * - 44 revision design bench
+     - development build, twelve-run design bench
+     - lock, design, bench, coverage and mutants without the extra bench, all passed
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not run
+     - 31,582
 
 Area is placed cell area plus macro area. Run 04 came before the lane's second
 hand-off register (179 more flops a lane), which run 05 adds; its ten failing
