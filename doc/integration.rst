@@ -33,7 +33,7 @@ top, the changes are these:
   sign-off holds the pins, their order and the outline against release 1.2's
   final DEF. The revision's abstract is byte for byte that of release 1.2,
   and ``make handoff-check REVISION=close_hold`` compares it with release
-  1.0's table: —. The top keeps the abstract it has.
+  1.0's table: 339 items, none differs (38 of 38, run 43). The top keeps the abstract it has.
 - The hand-off views are written again from the revision (``make handoff
   REVISION=close_hold``, in ``build/rev-close_hold/handoff/``). The GDS, the
   routed netlist, the SPEF and the three Liberty models change and are
@@ -135,7 +135,7 @@ The chains keep their cells, so their lengths are unchanged. Note that a free
 spare flop has its D input tied low, so a test pattern of release 1.2
 expects 0 after capture at these five positions. In release 1.3 they capture
 logic, so capture patterns must be generated again from the revision's
-netlist. The revision's capture mask is —.
+netlist. The revision's capture mask is empty (run 43).
 
 Release 1.2
 -----------

@@ -19,9 +19,9 @@ rest on the macros' typical-only views and fake layouts are estimates.
      - Release run
      - Change
    * - 1.3
-     - ``—``
+     - not signed off
      - base of ``b6479d2``, close-hold revision on V1 to V5 and M2 to M6
-     - run —
+     - run 43 (revision failed coverage and mutants)
      - HOLD status bit (STATUS bit 25) as a metal-only revision of 1.2
    * - 1.2
      - ``61a5105``
@@ -50,72 +50,72 @@ the build commit rebuilds the same routed DEF.
      - 1.0 (run 18)
      - 1.1 (run 28)
      - 1.2 (run 36)
-     - 1.3 (run —)
+     - 1.3 (run 43)
    * - Worst setup, every mode and corner
      - +35.4 ps
      - +29.0 ps
      - +32.8 ps
-     - —
+     - +32.8 ps
    * - Worst hold, every mode and corner
      - +3.4 ps
      - +6.0 ps
      - +5.4 ps
-     - —
+     - +5.4 ps
    * - Power at SS, workload run (estimate)
      - 141.2 mW
      - 128.2 mW
      - 128.6 mW
-     - —
+     - 128.6 mW
    * - Cell area, placed and routed
      - 18,453.8 um2
      - 17,264.5 um2
      - 17,447.8 um2
-     - —
+     - 17,447.8 um2
    * - Synthesized cells
      - 105,256
      - 92,214
      - 92,214
-     - —
+     - 92,228 (patched RTL)
    * - Static IR drop, func, VDD and VSS (estimate)
      - 2.25%, 1.92%
      - 2.14%, 1.61%
      - 2.14%, 1.61%
-     - —
+     - 2.14%, 1.61%
    * - Static IR drop, shift, VDD and VSS (estimate)
      - 0.45%, 0.49%
      - 0.49%, 0.44%
      - 0.51%, 0.44%
-     - —
+     - 0.51%, 0.44%
    * - core_clk skew, SS and FF
      - 32.4 ps, 33.6 ps
      - 43.5 ps, 34.1 ps
      - 48.6 ps, 33.0 ps
-     - —
+     - 48.6 ps, 32.5 ps
    * - Hold-buffer area, func and shift
      - 1.92%, 1.76%
      - 2.35%, 2.20%
      - 2.19%, 2.01%
-     - —
+     - 2.19%, 2.01%
    * - SLVT share of logic cells
      - 3.8%
      - 3.4%
      - 3.5%
-     - —
+     - 3.5%
    * - Scan chains
      - 16 of 1,541 to 1,542
      - 16 of 1,541 to 1,542
      - 16 of 1,551 to 1,552
-     - —
+     - 16 of 1,551 to 1,552
    * - Capture mask
      - nine hold misses (run 15)
      - empty
      - empty
-     - —
+     - empty
    * - Hand-off check
      - 31 of 31
      - 32 of 32
      - 37 of 37
-     - —
+     - 38 of 38
 
 Coverage (99.64% of lines, 97.20% of branches) and the default draw of
 mutants (30 of 30, 18 of 20 in control logic, survivors 94 and 95 argued in
@@ -177,16 +177,17 @@ After that run the change's tests were added to the copy of the release
 testbench (``eco/close_hold/release_bench.patch``), which is now the
 configuration's design bench with ``workload`` and ``stream``. The design
 and bench checks then passed with 1,000 events and 500 lane updates per
-kilocycle, and ``hold`` failed on the release RTL. The whole sign-off of the
-revision was not run again with that bench before this release was prepared,
-so the gate simulation of that bench on the ECO netlists has not run, and the
-revision's configuration still has no row in ``runs/signoff.csv``.
+kilocycle, and ``hold`` failed on the release RTL. The revision's whole sign-off with that bench
+then passed without the release bars (run 41, which also wrote its record).
 
-Release run: run —, commit ``—``. Base: SIGNOFF —. Revision: SIGNOFF —. Own
-checks on the revision: —. Record run of the revision's configuration:
-run —.
+Release run: run 43, commit ``312c2df``. Base: SIGNOFF PASS, own checks all
+passing. Revision: SIGNOFF FAIL under the release bars on coverage (89.72% of
+branches) and mutants (20 of 30), which count the six-run design bench alone;
+its own checks all passed. The design bench now has twelve runs and passes
+both bars on its own (run 44). The revision's release run with it is still
+to be made, so release 1.3 is not signed off.
 
-To rebuild it: ``git checkout — && make release``.
+Once signed off, it is rebuilt by ``make release`` at its build commit.
 
 Release 1.2
 -----------

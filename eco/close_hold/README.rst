@@ -132,11 +132,14 @@ polarities, like 0), so that a read shows whether it kept its value.
 The sign-off configuration (``signoff/kinneret_eft_close_hold.toml``) takes
 its design bench from ``bench.json``, and its goals read the throughput
 figures only from that bench. The figures come from the release testbench's
-``workload`` and ``stream`` runs. The design bench is therefore the copy's
-``eft_tb`` with six runs: the four tests above, and ``workload`` and
-``stream`` with the copy's cases. The gate simulation runs all six on the
-synthesized and routed ECO netlists. The twelve release runs stay in the
-configuration as an extra bench for coverage and mutants.
+``workload`` and ``stream`` runs. The release bars count the design bench
+alone, so it must also reach the coverage and mutant bars by itself. It is
+the copy's ``eft_tb`` with twelve runs: the four tests above, ``workload``,
+``stream``, ``hazard_random``, ``stall``, ``retire``, ``slots`` and ``ahb``
+with the copy's cases, and the stuck-at-1 fault run of a record macro. The
+gate simulation runs all of them on the synthesized and routed ECO
+netlists. The twelve release runs stay in the configuration as an extra
+bench, which counts for coverage and mutants outside a release.
 
 .. list-table:: Ported tests, RTL simulation
    :header-rows: 1
