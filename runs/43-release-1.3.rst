@@ -41,9 +41,12 @@ REVISION=close_hold``.
   changed on V1 to V5 and M2 to M6 alone, hand-off check 38 of 38.
 - Sign-off under the release bars: coverage and mutants failed. Branch
   coverage was 89.72% against 90%, and mutants 20 of 30 (11 of 20 in
-  control logic) against 26 (14). Every other check that had finished when
-  this record was written passed, gatesim 12 of 12, rtl, equiv, frozen,
-  crossings, slack, drc and ir among them.
+  control logic) against 26 (14). The verdict is SIGNOFF FAIL with 29
+  checks passed, among them goals (10 of 10, the metal-only targets
+  included), record (18 of 18 within 2% of run 41's row), rebuilt (the
+  revision's chain order and spare table), gatesim 12 of 12, frozen, equiv,
+  crossings, slack, clocks and the default DRC draw. Excerpt in
+  ``runs/43-release-1.3-revision-excerpt.txt``.
 
 Cause: under the release bars the sign-off counts the design bench alone,
 not the ``[[extra_bench]]`` runs. The revision's design bench had six runs
