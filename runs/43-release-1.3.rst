@@ -38,7 +38,9 @@ REVISION=close_hold``.
   Chain flush 16 of 16, memory BIST clean and with the three faults, four-
   state reset 6 of 6 on the patched RTL and the netlist, capture timing with
   an empty mask, clock check 41 of 41, test-pin settling, M7 bands, masks
-  changed on V1 to V5 and M2 to M6 alone, hand-off check 38 of 38.
+  changed on V1 to V5 and M2 to M6 alone, hand-off check 38 of 38. The
+  worst-path tables and IR maps then read the revision's sign-off report
+  and passed with their bad cases (IR 2.14% on VDD, 1.61% on VSS).
 - Sign-off under the release bars: coverage and mutants failed. Branch
   coverage was 89.72% against 90%, and mutants 20 of 30 (11 of 20 in
   control logic) against 26 (14). The verdict is SIGNOFF FAIL with 29
