@@ -141,6 +141,19 @@ gate simulation runs all of them on the synthesized and routed ECO
 netlists. The twelve release runs stay in the configuration as an extra
 bench, which counts for coverage and mutants outside a release.
 
+The ``first_access`` run goes on with ``+then=resets``: every reset is
+asserted as at power-up, and the release testbench's ``resets`` test follows
+in the same simulation (twelve runs is the most a bench may have). Its last
+part runs the block in shift mode with the output stalled and counts the
+events taken before ``evt_ready`` falls. That count sees the clock edge of
+each stagger group, which no other run of this bench does: without it, the
+mutants that stop the G1 delay line (tap 3 stuck at 1) or invert the G1
+stagger mux's delayed input survived. On the RTL the count is 716 after
+``first_access`` and after a start from power-up, and the mutants give none
+and 713. It is a measured value that depends on what the block did before:
+after ``hold``, ``hold_hreset`` or ``hold_reset`` it was 537, 537 and 522, so
+the check holds only after the runs where it was measured.
+
 .. list-table:: Ported tests, RTL simulation
    :header-rows: 1
 

@@ -5,7 +5,7 @@
     "+test=hold",
     "+test=hold_reset",
     "+test=hold_hreset",
-    "+test=first_access",
+    "+test=first_access +then=resets",
     "+test=workload +case_dir=build/eco-close_hold/src/tests/cases",
     "+test=stream +case_dir=build/eco-close_hold/src/tests/cases",
     "+test=hazard_random +case_dir=build/eco-close_hold/src/tests/cases",

@@ -58,7 +58,7 @@
      xfer_count = 0;
    endtask
  
-@@ -1904,6 +1916,555 @@
+@@ -1904,25 +1916,617 @@
      end
    endtask
  
@@ -614,7 +614,23 @@
    // MAIN
    initial begin
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-@@ -1913,6 +2474,10 @@
+     $display("run %s, core_clk period %0.3f ns", test_name, core_period);
+-    case (test_name)
++    run_named(test_name);
++    if ($value$plusargs("then=%s", then_name)) begin
++      restart_all();
++      $display("run %s after %s", then_name, test_name);
++      run_named(then_name);
++    end
++    if (stream_figure >= 0 && test_name == "stream") $display("FIGURE events_per_kcycle %0d", stream_figure);
++    if (lane_figure >= 0 && test_name == "workload") $display("FIGURE lane_updates_per_kcycle %0d", lane_figure);
++    $display("FIGURE cycles %0d", core_cycle);
++    finish_run();
++  end
++
++  task automatic run_named(input string name);
++    case (name)
+       "ahb":         run_ahb();
        "resets":      run_resets();
        "mbist":       run_mbist();
        "mbist_fault": run_mbist_fault();
@@ -623,5 +639,48 @@
 +      "hold_hreset": run_hold_hreset();
 +      "first_access": run_first_access();
        "stall": begin
-         run_vector(test_name);
+-        run_vector(test_name);
++        run_vector(name);
          stall_rebase();
+       end
+-      default:       run_vector(test_name);
++      default:       run_vector(name);
+     endcase
+-    if (stream_figure >= 0 && test_name == "stream") $display("FIGURE events_per_kcycle %0d", stream_figure);
+-    if (lane_figure >= 0 && test_name == "workload") $display("FIGURE lane_updates_per_kcycle %0d", lane_figure);
+-    $display("FIGURE cycles %0d", core_cycle);
+-    finish_run();
+-  end
++  endtask
++
++  // SECOND RUN
++  // +then=NAME runs a second test after the first one in the same simulation. Every reset is
++  // asserted as at power-up and held for the same edges, and the second test's own start-up
++  // releases them, so it starts from the state that a reset of every domain gives.
++  string then_name;
++
++  task automatic restart_all();
++    @(negedge core_clk);
++    stall_until = 0;
++    evt_valid = 1'b0;
++    test_mode = 1'b0;
++    scan_en = 1'b0;
++    @(posedge hclk);
++    #(DRIVE_DELAY);
++    trst_n = 1'b0;
++    hresetn = 1'b0;
++    table_pol = 2'd0;
++    core_edges_hreset_low = 0;
++    core_rst_n = 1'b0;
++    core_edges_low = 0;
++    hclk_edges_core_low = 0;
++    table_clear();
++    while (core_edges_low < 8 || hclk_edges_core_low < 4 || core_edges_hreset_low < 4) begin
++      @(posedge core_clk or posedge hclk);
++    end
++    words_drop();
++    event_time = 32'd1000;
++    random_state = 1;
++  endtask
+ 
+ endmodule
