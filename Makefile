@@ -133,22 +133,26 @@ model-test:
 	python3 -m unittest model.test_model
 
 # CONTINUOUS INTEGRATION
-# The revision's design bench, on the patched RTL, runs beside the rest, which goes one step at a
-# time because several steps call make on the same layout build.
-.PHONY: ci-serial ci-checks revision-bench
+# The checks that read only the sources (the release's function checks and the revision's design
+# bench on the patched RTL) run beside the rest, which goes one step at a time because several
+# steps call make on the same layout build.
+.PHONY: ci-serial ci-side ci-checks revision-bench
 ci:
-	$(MAKE) -j 2 ci-serial revision-bench
+	$(MAKE) -j 2 ci-serial ci-side
 	@echo "ci: all checks passed"
 
 ci-serial:
 	$(MAKE) -j 1 ci-checks
+
+ci-side:
+	$(MAKE) -j 1 revision-bench function
 
 revision-bench:
 	$(MAKE) eco-patch-src ECO_NAME=$(REVISION_NAME)
 	signoff run -j $(SIGNOFF_JOBS) signoff/kinneret_eft_$(REVISION_NAME).toml --only lock,design,bench \
 	  --out build/signoff-$(REVISION_NAME)-bench
 
-ci-checks: tools-check model-test scan-proof scan-proof-selftest function equiv check-floorplan check-floorplan-selftest \
+ci-checks: tools-check model-test scan-proof scan-proof-selftest equiv check-floorplan check-floorplan-selftest \
     early route-check route-check-selftest m7-bands m7-bands-selftest equiv-routed chain-order chain-order-selftest \
     check-clocks check-clocks-selftest chain-flush chain-flush-selftest mbist-netlist mbist-netlist-selftest \
     reset-four-state reset-four-state-selftest capture-timing capture-timing-selftest handoff-check handoff-check-selftest \
