@@ -427,6 +427,16 @@ runs that decided something are beside this file.
      - none
      - not run
      - 31,582
+   * - 45 revision design bench with resets
+     - development build at ``50dc3b5``, ``first_access`` followed by ``resets``
+     - lock, design, bench, coverage and mutants without the extra bench, all passed
+       (30 of 30 mutants); gate simulation of the new run passed
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not run
+     - 31,582
 
 Area is placed cell area plus macro area. Run 04 came before the lane's second
 hand-off register (179 more flops a lane), which run 05 adds; its ten failing
