@@ -19,9 +19,9 @@ rest on the macros' typical-only views and fake layouts are estimates.
      - Release run
      - Change
    * - 1.3
-     - not signed off
+     - ``54a36e7``
      - base of ``b6479d2``, close-hold revision on V1 to V5 and M2 to M6
-     - run 43 (revision failed coverage and mutants)
+     - run 46
      - HOLD status bit (STATUS bit 25) as a metal-only revision of 1.2
    * - 1.2
      - ``61a5105``
@@ -50,7 +50,7 @@ the build commit rebuilds the same routed DEF.
      - 1.0 (run 18)
      - 1.1 (run 28)
      - 1.2 (run 36)
-     - 1.3 (run 43)
+     - 1.3 (run 46)
    * - Worst setup, every mode and corner
      - +35.4 ps
      - +29.0 ps
@@ -120,7 +120,8 @@ the build commit rebuilds the same routed DEF.
 Coverage (99.64% of lines, 97.20% of branches) and the default draw of
 mutants (30 of 30, 18 of 20 in control logic, survivors 94 and 95 argued in
 run 12) are the same in releases 1.0 to 1.2, whose RTL has not changed since
-commit ``26914cf``.
+commit ``26914cf``. Release 1.3's revision reaches 99.52% and 97.06% with
+its design bench alone, and the same 30 of 30 and 18 of 20 (run 46).
 
 Release 1.3
 -----------
@@ -180,14 +181,19 @@ and bench checks then passed with 1,000 events and 500 lane updates per
 kilocycle, and ``hold`` failed on the release RTL. The revision's whole sign-off with that bench
 then passed without the release bars (run 41, which also wrote its record).
 
-Release run: run 43, commit ``312c2df``. Base: SIGNOFF PASS, own checks all
-passing. Revision: SIGNOFF FAIL under the release bars on coverage (89.72% of
-branches) and mutants (20 of 30), which count the six-run design bench alone;
-its own checks all passed. The design bench now has twelve runs and passes
-both bars on its own (run 44). The revision's release run with it is still
-to be made, so release 1.3 is not signed off.
+The first release run, run 43 at commit ``312c2df``, signed the base off,
+but the revision failed coverage (89.72% of branches) and mutants (20 of
+30) under the release bars, which count its design bench alone, then six
+runs. The design bench got twelve runs (run 44), and its ``first_access``
+run now goes on with the release testbench's ``resets``, whose shift-clock
+count catches the two stagger mutants that survived (run 45).
 
-Once signed off, it is rebuilt by ``make release`` at its build commit.
+Release run: run 46, commit ``54a36e7``. The base and the revision each
+ended in SIGNOFF PASS under the release bars, with every own check and bad
+case passing after them; the base's DEF is byte for byte release 1.2's. The
+revision's part ran a second time in the same clone after the first attempt
+was killed for memory (run record 46). Release 1.3 is rebuilt by ``git
+checkout 54a36e7 && make release``.
 
 Release 1.2
 -----------

@@ -437,6 +437,16 @@ runs that decided something are beside this file.
      - none
      - not run
      - 31,582
+   * - 46 release 1.3
+     - ``54a36e7``, base of ``b6479d2`` and the close-hold revision
+     - base and revision SIGNOFF PASS under the release bars, own checks all
+       passed; the revision's part run again after an out-of-memory kill
+     - +32.8
+     - 0
+     - +5.4 ps, every mode
+     - none
+     - 0
+     - 31,582
 
 Area is placed cell area plus macro area. Run 04 came before the lane's second
 hand-off register (179 more flops a lane), which run 05 adds; its ten failing
