@@ -447,6 +447,15 @@ runs that decided something are beside this file.
      - none
      - 0
      - 31,582
+   * - 47 revision record
+     - ``e148319`` (build of ``54a36e7``), close-hold revision
+     - SIGNOFF PASS with ``--record``; ``runs/signoff.csv`` unchanged
+     - +32.8
+     - 0
+     - +5.4 ps, every mode
+     - none
+     - 0
+     - 31,582
 
 Area is placed cell area plus macro area. Run 04 came before the lane's second
 hand-off register (179 more flops a lane), which run 05 adds; its ten failing
