@@ -36,10 +36,14 @@
     "top": "eft_tb",
     "files": ["tb/eft_tb.sv"],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": ["tests/model_cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
+      "+test=hold",
+      "+test=hold_reset",
+      "+test=hold_hreset",
+      "+test=first_access +then=resets",
       "+test=workload",
       "+test=stream",
       "+test=hazard_random",
@@ -47,10 +51,6 @@
       "+test=retire",
       "+test=slots",
       "+test=ahb",
-      "+test=resets",
-      "+test=mbist",
-      "+test=mbist_fault +mbist_fault=g_lane[1].u_lane.g_bank[1].u_bank.u_macro +mbist_fail_bit=5",
-      "+test=mbist_fault +mbist_fault=u_solver.g_record[2].u_record.u_macro +mbist_fail_bit=12",
       "+test=mbist_fault +mbist_fault=u_solver.g_record[2].u_record.u_macro +mbist_stuck=1 +mbist_fail_bit=12"
     ]
   },

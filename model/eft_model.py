@@ -46,7 +46,9 @@ FIELD_MASK = {
     ADDR_WINDOW: 0x00077FFF,
     ADDR_TIMEOUT: 0xFFFFFFFF,
     ADDR_RESID: 0x0FFF0FFF,
-    ADDR_STATUS: 0x031FFF7F,
+    # HOLD (bit 25) is left to the testbench, because it follows the lane pipeline's timing,
+    # which the model does not keep.
+    ADDR_STATUS: 0x011FFF7F,
 }
 
 

@@ -9,6 +9,26 @@ import eft_model as model
 import gen_cases
 
 CASES = ('workload', 'stream', 'hazard', 'stall', 'retire', 'random')
+LOCKED_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), 'tests', 'cases')
+LOCKED_CASES = CASES + ('slots',)
+
+
+def status_mask_differences(locked_lines, model_lines):
+    """Lines where the model's cases differ from the locked ones other than by the STATUS mask.
+
+    The locked cases read STATUS bit 25 as reserved and 0. The model leaves it out of the mask
+    (0x031FFF7F becomes 0x011FFF7F) and changes nothing else.
+    """
+    faults = []
+    if len(locked_lines) != len(model_lines):
+        faults.append(f'{len(locked_lines)} lines against {len(model_lines)}')
+    for number, (locked, current) in enumerate(zip(locked_lines, model_lines), 1):
+        if locked == current:
+            continue
+        status_read = locked.startswith('0300000028') and locked.replace('031fff7f', '011fff7f', 1) == current
+        if not status_read:
+            faults.append(f'line {number}')
+    return faults
 
 
 def seeded(centres, **registers):
@@ -164,6 +184,28 @@ class VectorTests(unittest.TestCase):
                    [word for word in expected if (word >> 116) & 0x7F == 4]
         self.assertEqual(model.check_updates(expected, observed), [])
         self.assertTrue(model.check_updates(expected, list(reversed(expected))))
+
+    def test_locked_cases_differ_in_status_mask_only(self):
+        for name in LOCKED_CASES:
+            for kind in ('stim', 'expect'):
+                with self.subTest(case=name, kind=kind):
+                    with open(os.path.join(LOCKED_DIR, f'{name}.{kind}.hex')) as locked, \
+                            open(self.case_path(name, kind)) as current:
+                        self.assertEqual(status_mask_differences(locked.readlines(), current.readlines()), [])
+
+    def test_status_mask_comparison_rejects_other_changes(self):
+        with open(os.path.join(LOCKED_DIR, 'hazard.stim.hex')) as handle:
+            locked = handle.readlines()
+        with open(self.case_path('hazard', 'stim')) as handle:
+            current = handle.readlines()
+        status = next(number for number, line in enumerate(current) if line.startswith('0300000028'))
+        changed = list(current)
+        changed[status] = changed[status].replace('011fff7f', '001fff7f')
+        self.assertEqual(len(status_mask_differences(locked, changed)), 1)
+        changed = list(current)
+        changed[status + 1] = changed[status + 1][:-2] + ('0' if changed[status + 1][-2] != '0' else '1') + '\n'
+        self.assertEqual(len(status_mask_differences(locked, changed)), 1)
+        self.assertTrue(status_mask_differences(locked, current[:-1]))
 
     def test_generation_is_repeatable(self):
         saved = gen_cases.CASE_DIR

@@ -26,8 +26,9 @@ module eft_ahb
   input  logic [16*LANES-1:0] active_mask,
   input  logic [8:0]          evbuf_level,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic                bist_active,  // STATUS bit 25 is reserved, BIST already gives ERROR
+  input  logic                bist_active,  // BIST already gives ERROR
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [LANES-1:0]    close_held,
   output logic                seed_valid,
   output logic [23:0]         seed_data,
   input  logic                seed_pop,
@@ -354,7 +355,7 @@ module eft_ahb
   );
 
   // STATUS SNAPSHOT, CORE SIDE
-  localparam int SNAP_W = SLOTS + 9 + 4 + 1;
+  localparam int SNAP_W = SLOTS + 9 + 4 + 1 + 1;
 
   logic [SNAP_W-1:0] snap_bus;              // held until hclk acknowledges
   logic              snap_request;
@@ -366,7 +367,7 @@ module eft_ahb
       snap_bus <= '0;
     end else if (snap_request == snap_ack_sync) begin
       snap_request <= !snap_request;
-      snap_bus <= {cfg_loaded, seed_level, evbuf_level, active_mask};
+      snap_bus <= {(|close_held), cfg_loaded, seed_level, evbuf_level, active_mask};
     end
   end
 
@@ -377,10 +378,11 @@ module eft_ahb
   logic                     snap_request_sync;
   logic                     snap_seen;
   logic [SLOTS-1:0]         status_mask;
-  logic [13:0]              snap_fields;    // loaded, seed and event buffer levels
+  logic [14:0]              snap_fields;    // hold, loaded, seed and event buffer levels
   logic [8:0]               status_evbuf;
   logic [3:0]               status_seed;
   logic                     status_loaded;
+  logic                     status_hold;
   logic [COUNT_W-1:0]       status_count;
   logic [COUNT_W-1:0]       mask_count;
 
@@ -414,9 +416,10 @@ module eft_ahb
       status_evbuf <= '0;
       status_seed <= '0;
       status_loaded <= 1'b0;
+      status_hold <= 1'b0;
       status_count <= '0;
     end else begin
-      {status_loaded, status_seed, status_evbuf} <= snap_fields;
+      {status_hold, status_loaded, status_seed, status_evbuf} <= snap_fields;
       status_count <= mask_count;
     end
   end
@@ -595,6 +598,7 @@ module eft_ahb
           hrdata[16:8] = status_evbuf;
           hrdata[20:17] = status_seed;
           hrdata[24] = status_loaded;
+          hrdata[25] = status_hold;
         end
         REG_ACTIVE: begin
           hrdata = active_words[32*data_word +: 32];

@@ -1,6 +1,7 @@
 // In-flight row compare, pixel forwarding and issue holds of one lane.
 module eft_hazard (
   input  logic        clk,
+  input  logic        rst,
 
   // NEW JOB, READ CYCLE
   input  logic        new_job,
@@ -32,7 +33,8 @@ module eft_hazard (
   input  logic [6:0]  close_flight,         // closes in the lane pipeline, one bit per stage
   input  logic [1:0]  handoff_used,
   output logic        clear_go,
-  output logic        close_go
+  output logic        close_go,
+  output logic        close_held            // close hold seen since reset
 );
 
   // ROW COMPARE
@@ -116,5 +118,14 @@ module eft_hazard (
   assign close_go = !flight_two
                     && !(flight_one && (handoff_used != 2'b00))
                     && (handoff_used != 2'b11);
+
+  // CLOSE HOLD STATUS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      close_held <= 1'b0;
+    end else if (!close_go) begin
+      close_held <= 1'b1;
+    end
+  end
 
 endmodule

@@ -21,6 +21,7 @@ module eft_lane
   output logic        bt_valid,
   input  logic        bt_ready,
   output batch_t      bt_data,
+  output logic        close_held,
   input  bist_cmd_t   bist_cmd,
   output logic [3:0]  bist_fail
 );
@@ -301,6 +302,7 @@ module eft_lane
 
   eft_hazard u_hazard (
     .clk             (clk),
+    .rst             (lane_reset),
     .new_job         (stage_job[0]),
     .new_track       (stage_track[0]),
     .new_u           (stage_u[0]),
@@ -324,7 +326,8 @@ module eft_lane
     .close_flight    (stage_close),
     .handoff_used    ({spare_valid, bt_valid}),
     .clear_go        (clear_go),
-    .close_go        (close_go)
+    .close_go        (close_go),
+    .close_held      (close_held)
   );
 
   always_ff @(posedge clk) begin

@@ -127,6 +127,7 @@ module kinneret_eft
   logic   [LANES-1:0] bt_valid;
   logic   [LANES-1:0] bt_ready;
   batch_t [LANES-1:0] bt_data;
+  logic   [LANES-1:0] close_held;
 
   logic        cmd_valid;
   logic        cmd_ready;
@@ -161,6 +162,7 @@ module kinneret_eft
     .active_mask      (active_mask),
     .evbuf_level      (evbuf_level),
     .bist_active      (bist_active),
+    .close_held       (close_held),
     .seed_valid       (seed_valid),
     .seed_data        (seed_data),
     .seed_pop         (seed_pop),
@@ -227,6 +229,7 @@ module kinneret_eft
       .bt_valid  (bt_valid[l]),
       .bt_ready  (bt_ready[l]),
       .bt_data   (bt_data[l]),
+      .close_held(close_held[l]),
       .bist_cmd  (bist_cmd),
       .bist_fail (bist_fail[4*l +: 4])
     );
