@@ -123,7 +123,8 @@ module eft_solver
 
   // Every item is accepted in phase 0 and each later step happens at a fixed phase, so the multipliers
   // and the divider copies can be shared between items without any scheduling. The record write and
-  // the update word come 39 cycles after acceptance, and the same slot can be taken again a cycle later.
+  // the update word come 39 cycles after acceptance. A lane's next batch of the same slot can follow
+  // 32 or 36 cycles after the first (see FOLLOWING BATCHES), any other item a cycle after the write.
   logic [1:0] phase;
 
   always_ff @(posedge clk) begin
@@ -152,6 +153,8 @@ module eft_solver
   logic [SLOT_W-1:0]     looked_slot  [REQUESTERS];
   logic [REQUESTERS-1:0] looked_valid;
   logic [REQUESTERS-1:0] offered_valid;
+  logic [LANES-1:0]      follow_ok;         // phase 3, the slot's newest item may take a follower
+  logic [1:0]            followed;          // the items in ctx[7] and ctx[8] have a follower
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -404,7 +407,10 @@ module eft_solver
 
   // Sums, position and py[1:0] go to the lower two macros right away, the rest at the end. The slot
   // stays busy in between, so nobody reads the half-written record.
-  assign lower_write = (phase == 2'd0) && ctx[0].valid && ctx[0].live && (ctx[0].kind != ITEM_RETIRE);
+  logic follower_dropped;
+
+  assign lower_write = (phase == 2'd0) && ctx[0].valid && ctx[0].live && (ctx[0].kind != ITEM_RETIRE)
+                       && !follower_dropped;
   assign lower_data = {ctx[0].py[1:0], ctx[0].px, ctx[0].sw, ctx[0].sy, ctx[0].sx,
                        merged_sxy, merged_syy, merged_sxx};
 
@@ -625,15 +631,17 @@ module eft_solver
   logic [11:0] res_value;
   logic        last_solved;
   logic        retire_by_residual;
+  logic        retire_check;
   logic        split_wanted;
 
   assign solved = (ctx[7].kind == ITEM_BATCH) && ctx[7].det_positive;
   assign res_value = !solved ? ctx[7].res : overflow_res ? 12'd4095 : quotient_res;
   assign last_solved = (ctx[8].kind == ITEM_BATCH) && ctx[8].det_positive;
+  assign retire_check = last_solved && (cfg.resid_retire != '0) && (ctx[8].res >= cfg.resid_retire);
 
   always_ff @(posedge clk) begin
     if (phase == 2'd0) begin
-      retire_by_residual <= last_solved && (cfg.resid_retire != '0) && (ctx[8].res >= cfg.resid_retire);
+      retire_by_residual <= retire_check;
       split_wanted <= last_solved && ((cfg.resid_retire == '0) || (ctx[8].res < cfg.resid_retire))
                       && (cfg.resid_split != '0) && (ctx[8].res >= cfg.resid_split);
     end
@@ -657,6 +665,11 @@ module eft_solver
   assign clamped_y = (origin_y < 0) ? 12'd0 : (origin_y > 14'sd4080) ? 12'd4080 : origin_y[11:0];
 
   // CONTEXT STAGES
+  logic follower_in_stage;
+  logic follower_in_merge;
+  logic follower_kill;
+  logic follower_update;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int k = 0; k < STAGES; k++) begin
@@ -666,6 +679,22 @@ module eft_solver
       ctx[0] <= prepared;
       for (int k = 1; k < STAGES; k++) begin
         ctx[k] <= ctx[k-1];
+      end
+      if (follower_in_merge) begin
+        ctx[0].live <= prepared.live && !follower_kill;
+        if (follower_update) begin
+          ctx[0].vx <= ctx[8].vx;
+          ctx[0].vy <= ctx[8].vy;
+          ctx[0].res <= ctx[8].res;
+        end
+      end
+      if (follower_in_stage) begin
+        ctx[1].live <= ctx[0].live && !follower_kill;
+        if (follower_update) begin
+          ctx[1].vx <= ctx[8].vx;
+          ctx[1].vy <= ctx[8].vy;
+          ctx[1].res <= ctx[8].res;
+        end
       end
       ctx[2].det_positive <= det_positive;
       ctx[2].negative_x <= negative_x_held;
@@ -780,7 +809,7 @@ module eft_solver
     if (rst) begin
       busy <= '0;
     end else begin
-      if (finish) begin
+      if (finish && !followed[1]) begin
         busy[last.slot[INDEX_W-1:0]] <= 1'b0;
       end
       if (in_valid && (phase == 2'd1)) begin
@@ -800,9 +829,54 @@ module eft_solver
   // REQUEST LOOK-UP
   always_comb begin
     for (int r = 0; r < REQUESTERS; r++) begin
-      request[r] = looked_valid[r] && (!busy[looked_slot[r][INDEX_W-1:0]] || (finish && (last.slot == looked_slot[r])));
+      request[r] = looked_valid[r] && (!busy[looked_slot[r][INDEX_W-1:0]]
+                                       || (finish && !followed[1] && (last.slot == looked_slot[r])));
+    end
+    for (int l = 0; l < LANES; l++) begin
+      request[l] = request[l] || (looked_valid[l] && follow_ok[l]);
     end
   end
+
+  // FOLLOWING BATCHES
+  // One slot closes a batch every 32 cycles in a saturated lane at the smallest batch, which is less
+  // than the 40 cycles from acceptance to the record write. A lane's batch may therefore be accepted
+  // while the slot's previous batch is in ctx[7] or ctx[8]. The follower reads the lower record,
+  // written 4 cycles after its predecessor's acceptance, and the upper record as it was before the
+  // predecessor. When the predecessor finishes, the follower is in ctx[0] or in the merge: it takes
+  // the predecessor's vx, vy and res, or is dropped when the predecessor retired or moved the track,
+  // since the lane closed it under the old generation. A follower in ctx[0] writes the lower record
+  // while its predecessor is in ctx[8], so that write is held back under the same condition.
+  // A command waiting for the slot goes first, so a loaded slot can still be retired or split.
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      follow_ok[l] = !(looked_valid[LANES] && (looked_slot[LANES] == looked_slot[l]))
+                     && ((ctx[6].valid && (ctx[6].kind == ITEM_BATCH) && (ctx[6].slot == looked_slot[l]))
+                         || (ctx[7].valid && (ctx[7].kind == ITEM_BATCH) && !followed[0]
+                             && (ctx[7].slot == looked_slot[l])));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      followed <= '0;
+    end else if (phase == 2'd3) begin
+      followed <= {followed[0], 1'b0};
+    end else if (accept && !chosen[LANES]) begin
+      if (ctx[7].valid && (ctx[7].slot == in_slot_next)) begin
+        followed[0] <= 1'b1;
+      end
+      if (ctx[8].valid && (ctx[8].slot == in_slot_next)) begin
+        followed[1] <= 1'b1;
+      end
+    end
+  end
+
+  assign follower_kill = ctx[8].live && (retire_by_residual || ctx[8].rebase);
+  assign follower_update = ctx[8].live && !retire_by_residual && !ctx[8].rebase;
+  assign follower_in_stage = finish && followed[1] && ctx[0].valid && (ctx[0].slot == ctx[8].slot);
+  assign follower_in_merge = finish && followed[1] && in_valid && (in_slot == ctx[8].slot);
+  assign follower_dropped = followed[1] && ctx[8].valid && ctx[8].live && (retire_check || ctx[8].rebase)
+                            && (ctx[0].slot == ctx[8].slot);
 
   always_ff @(posedge clk) begin
     if (rst) begin

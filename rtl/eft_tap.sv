@@ -104,9 +104,12 @@ module eft_tap #(
   assign select_status = ir == IR_MBIST_STATUS;
 
   // BIST STATUS FROM THE CORE
-  // The fail bits are stable while done is high, so they are sampled only behind the
-  // synchronized done and read as zero otherwise.
+  // The fail bits rise and clear with done, so they are sampled once, at the first edge that sees the
+  // synchronized done, and held while it stays high. The status reads done one edge later, from
+  // done_seen, so a capture never pairs done with fail bits sampled before the run ended or after a
+  // core reset cleared them.
   logic              done_sync;
+  logic              done_seen;
   logic [MACROS-1:0] fail_sample;
 
   eft_sync u_sync_done (
@@ -118,11 +121,15 @@ module eft_tap #(
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
+      done_seen <= 1'b0;
       fail_sample <= '0;
-    end else if (done_sync) begin
-      fail_sample <= bist_fail;
     end else begin
-      fail_sample <= '0;
+      done_seen <= done_sync;
+      if (!done_sync) begin
+        fail_sample <= '0;
+      end else if (!done_seen) begin
+        fail_sample <= bist_fail;
+      end
     end
   end
 
@@ -142,7 +149,7 @@ module eft_tap #(
       idcode_shift <= IDCODE_VALUE;
       bypass_shift <= 1'b0;
       run_shift <= bist_req;
-      status_shift <= {fail_sample, done_sync};
+      status_shift <= {fail_sample, done_seen};
     end else if (state == SHIFT_DR) begin
       idcode_shift <= {tdi, idcode_shift[31:1]};
       bypass_shift <= tdi;
