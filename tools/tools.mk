@@ -63,5 +63,3 @@ include tools/layout.mk
 
 # NETLIST SIMULATIONS
 -include tools/netlist_sim.mk
--include tools/eco_bench.mk
--include tools/eco_patch.mk
