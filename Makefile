@@ -12,10 +12,6 @@ include tools/tools.mk
 -include flow/test_pins.mk
 -include flow/skew.mk
 -include flow/drc.mk
--include flow/eco_patch.mk
--include flow/eco_map.mk
--include flow/eco_metal.mk
--include flow/eco_stage.mk
 
 .PHONY: synth equiv equiv-routed own-checks early bench function model-test scan-proof scan-proof-selftest signoff ci FORCE
 .DELETE_ON_ERROR:
@@ -67,45 +63,24 @@ function:
 # OWN CHECKS
 # What the sign-off command does not measure, each with a bad case that must fail.
 OWN_CHECKS = check-clocks figures shift-ir chain-flush mbist-netlist reset-four-state capture-timing handoff-check test-pin-settle spare-reach
-# A revision changes metal alone, so its M7 bands and its masks against the base are checked too.
-# The forced repair belongs to the base's timing ECO, which never runs on a revision.
-ifneq ($(REVISION),)
-OWN_CHECKS += m7-bands revision-masks
-endif
-OWN_SELFTESTS = $(addsuffix -selftest,$(OWN_CHECKS)) $(if $(REVISION),,eco-selftest)
+OWN_SELFTESTS = $(addsuffix -selftest,$(OWN_CHECKS)) eco-selftest
 # Read from the full sign-off run's reports once it has passed.
 REPORT_CHECKS = worst-paths ir-maps
 
-# A revision's chain flush reads its own chain-order description, which is written first so that
-# one left from an earlier revision build is never read.
-own-checks: $(LAYOUT) $(if $(REVISION),chain-order)
+own-checks: $(LAYOUT)
 	$(MAKE) -k $(OWN_CHECKS) $(OWN_SELFTESTS)
 
-# Full sign-off of the base, then its own checks. The metal-only revision is built on that base
-# and signed off beside it, with its own checks run on its layout. Each has its own --out.
-# Two runs that write the record must not overlap, since both rewrite runs/signoff.csv.
+# Full sign-off of the layout, then its own checks and the checks that read its reports.
 SIGNOFF_FLAGS ?=
-REVISION_NAME ?= close_hold
-.PHONY: signoff-base signoff-revision
 
-signoff: final
-	$(MAKE) $(if $(findstring --record,$(SIGNOFF_FLAGS)),,-j 2) signoff-base signoff-revision
-
-signoff-base: final power-sources chain-order spare-table
+signoff: final power-sources chain-order spare-table
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/kinneret_eft.toml --out build/signoff-full
 	$(MAKE) own-checks
 	$(MAKE) -k $(REPORT_CHECKS) $(addsuffix -selftest,$(REPORT_CHECKS))
 
-signoff-revision: final
-	$(MAKE) eco-metal ECO_NAME=$(REVISION_NAME)
-	$(MAKE) chain-order spare-table REVISION=$(REVISION_NAME)
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/kinneret_eft_$(REVISION_NAME).toml --out build/signoff-$(REVISION_NAME)
-	$(MAKE) own-checks REVISION=$(REVISION_NAME)
-	$(MAKE) -k $(REPORT_CHECKS) $(addsuffix -selftest,$(REPORT_CHECKS)) REVISION=$(REVISION_NAME)
-
-# A release is the full sign-off of both with the release bars, under which an open item fails
-# and the figures must lie within 2% of runs/signoff.csv. A run that writes the record is one of
-# its own (make signoff SIGNOFF_FLAGS=--record).
+# A release is the full sign-off with the release bars, under which an open item fails and the
+# figures must lie within 2% of runs/signoff.csv. A run that writes the record is one of its own
+# (make signoff SIGNOFF_FLAGS=--record).
 .PHONY: release
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
@@ -133,24 +108,15 @@ model-test:
 	python3 -m unittest model.test_model
 
 # CONTINUOUS INTEGRATION
-# The checks that read only the sources (the release's function checks and the revision's design
-# bench on the patched RTL) run beside the rest, which goes one step at a time because several
-# steps call make on the same layout build.
-.PHONY: ci-serial ci-side ci-checks revision-bench
+# The function checks read only the sources and run beside the rest, which goes one step at a time
+# because several steps call make on the same layout build.
+.PHONY: ci-serial ci-checks
 ci:
-	$(MAKE) -j 2 ci-serial ci-side
+	$(MAKE) -j 2 ci-serial function
 	@echo "ci: all checks passed"
 
 ci-serial:
 	$(MAKE) -j 1 ci-checks
-
-ci-side:
-	$(MAKE) -j 1 revision-bench function
-
-revision-bench:
-	$(MAKE) eco-patch-src ECO_NAME=$(REVISION_NAME)
-	signoff run -j $(SIGNOFF_JOBS) signoff/kinneret_eft_$(REVISION_NAME).toml --only lock,design,bench \
-	  --out build/signoff-$(REVISION_NAME)-bench
 
 ci-checks: tools-check model-test scan-proof scan-proof-selftest equiv check-floorplan check-floorplan-selftest \
     early route-check route-check-selftest m7-bands m7-bands-selftest equiv-routed chain-order chain-order-selftest \

@@ -23,8 +23,8 @@ FINAL_GDS        = $(ECO_DIR)/7_eco.gds
 FINAL_DRC_REPORT = $(ECO_DIR)/7_eco_drc.rpt
 
 # LAYOUT SELECTION
-# REVISION names a metal-only revision of the base (eco/NAME, built by make eco-metal
-# ECO_NAME=NAME). The readers of the routed layout then take the revision's files, and write
+# REVISION names a metal-only revision of the base (eco/NAME, built by the metal-only stage of
+# flow/eco_stage.mk, which the Makefile includes only at a commit that releases one). The readers of the routed layout then take the revision's files, and write
 # their results under LAYOUT_BUILD. The revision is never rebuilt from here: LAYOUT only checks
 # that its stage has finished.
 REVISION ?=

@@ -8,6 +8,14 @@ release 1.3, a metal-only revision of release 1.2. The specification gives
 its rules (sections "Configuration and status registers" and "Clocks, resets
 and modes"), and ``rtl.patch`` changes the RTL alone.
 
+Release 1.4 and later carry the change in ``rtl/``, with these tests in
+``tb/eft_tb.sv`` and the model's mask in ``model/eft_model.py``, and are laid
+out from it. This folder, the metal-only stage (``flow/eco_patch.mk``,
+``flow/eco_map.mk``, ``flow/eco_metal.mk``, ``flow/eco_stage.mk``) and the
+revision's sign-off configuration stay in the tree outside the build and CI.
+They run at release 1.3's build commit, ``54a36e7``, where the targets below
+exist.
+
 Each lane's hazard unit keeps one register, set when its close hold is
 asserted (``close_go`` low) and cleared by the lane's registered reset. The
 lanes' bits are ORed into the core-side status snapshot of the AHB slave and
