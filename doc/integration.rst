@@ -1144,7 +1144,7 @@ register file. To run it through the TAP:
    reads 1.
 #. The macros pass when ``done`` is 1 and every fail bit is 0. The fail bits
    read 0 until ``done`` is seen in the ``tck`` domain, and each stays set
-   until the next run starts.
+   until the next run starts or a core reset.
 
 .. list-table:: Macro numbers (specification, section "Memory BIST")
    :header-rows: 1

@@ -82,20 +82,25 @@ Event input
 
 A word is taken at a rising edge of core_clk with ``evt_valid`` and
 ``evt_ready`` both high. ``evt_ready`` comes from a flop and does not depend on
-``evt_valid`` in the same cycle. It is low during a core reset, while memory
-BIST runs, and after a core reset or ``hresetn`` until the configuration copy
-has arrived (STATUS bit 24). Otherwise it is low only when the event buffer is
-full, or one cycle early when a word is being read out as the last place fills. Events must come in
-non-decreasing timestamp order modulo 2^32; the block does not check it.
+``evt_valid`` in the same cycle. It falls at the fourth core_clk edge after
+``core_rst_n`` falls (one later when the synchronizer resolves late), and an
+event taken up to that edge is lost with the reset. It stays low for the rest
+of a core reset, while memory BIST runs, and after a core reset or ``hresetn``
+until the configuration copy has arrived (STATUS bit 24). Otherwise it is low
+only when the event buffer is full, or one cycle early when a word is being
+read out as the last place fills. Events must come in non-decreasing timestamp
+order modulo 2^32; the block does not check it.
 
 Track updates
 -------------
 
 ``upd_valid`` and ``upd_data`` come from flops. A word leaves at a rising edge
 with ``upd_valid`` and ``upd_ready`` both high; ``upd_data`` holds while
-``upd_valid`` is high and ``upd_ready`` low. ``upd_ready`` may stay low for any
-time. Batches then grow to 64 events, the lanes hold, and ``evt_ready`` falls
-once every queue is full; no count or sum wraps and no word is lost.
+``upd_valid`` is high and ``upd_ready`` low. ``upd_valid`` falls at the fourth
+core_clk edge after ``core_rst_n`` falls (one later when the synchronizer
+resolves late). ``upd_ready`` may stay low for any time. Batches keep their
+size, the lanes hold, and ``evt_ready`` falls once every queue is full; no
+count or sum wraps and no word is lost.
 
 AHB-Lite slave
 --------------
@@ -149,8 +154,13 @@ Where requests meet
      - the reset wins; every STATUS read that completes after it shows HOLD
        0 until a lane holds again
    * - Configuration write and events in flight
-     - the order is free; the new values apply from one event on, within about
-       12 hclk cycles of the write's data phase
+     - the order is free. The copy reaches every core unit in the same cycle,
+       within about 12 hclk cycles of the write's data phase. The match stage
+       applies CTRL, BATCH and TIMEOUT from one event on, while the lanes apply
+       WINDOW and the solver applies RESID from one job or batch step on, and
+       those steps can belong to events that the match stage took earlier.
+       The fields are read at different pipeline stages, so an event or job
+       near the change can meet old and new values together.
    * - Seed or re-base and events on the same slot
      - the change takes effect between two events; events before it use the old
        patch, events after it the new one, and the event at which it happens is
@@ -161,6 +171,8 @@ Where requests meet
    * - Host retirement and inactivity retirement of one slot
      - the first executed retires the slot; the second finds it inactive and
        sends nothing
+   * - Split and a retirement that frees a slot at about the same time
+     - the order is free; a split that finds no free slot is dropped
    * - Two changes of one slot before the match stage applies them
      - the newer replaces the older
    * - BIST start and traffic

@@ -101,7 +101,7 @@ Each pixel holds ``ts[15:0]`` of the last event written to it. The age of a
 pixel ``p`` is ``(ts[15:0] - p) mod 2^16`` against the event being processed.
 A pixel is *fresh* when it lies inside the patch (row and column 0 to 15), its
 row-valid bit is set and its age is below the window ``W`` (``WINDOW.AGE``,
-1 to 32767; 0 reads as 1).
+1 to 32767; 0 acts as 1 and reads back 0).
 
 Row ``r`` of local track ``k`` is held in bank ``r mod 4`` at address
 ``4k + r div 4``. Word bits ``16c+15:16c`` hold column ``c``.
@@ -221,8 +221,9 @@ For each accepted event, in this order:
    ``newest - last[s] >= TIMEOUT``, it is reported to the track manager for
    retirement by inactivity.
 
-``BATCH.SIZE`` is clamped to 16 to 64. A batch is capped at 64 events.
-After reset ``newest``, the previous ``newest`` and the scan index ``i`` are 0.
+``BATCH.SIZE`` is clamped to 16 to 64 in use and reads back as written. A
+batch is capped at 64 events. After reset ``newest``, the previous ``newest``
+and the scan index ``i`` are 0, so the first event after reset scans slot 0.
 
 A lane hands closed batches to the solver through two hand-off registers.
 When a batch closes while both are full, the lane holds until the solver takes
@@ -392,7 +393,9 @@ the seed queue, and sends SEED, SPLIT and RETIRE commands to the solver.
   every lane with a free slot holds an overlapping track, the lowest free slot
   of the lowest lane with one. With no free slot the seed waits at the head
   of the queue.
-- Split: the child gets the parent's origin and the same slot choice, with the
+- Split: the child gets the parent's origin after the re-base of the batch
+  step that asked for the split (or of a later step, when the parent moves
+  again before the split is placed) and the same slot choice, with the
   parent's own lane excluded unless it is the only one with a free slot. With
   no free slot the split is dropped.
 - Retire: requests by inactivity (from the match stage), by the host (the
@@ -400,6 +403,7 @@ the seed queue, and sends SEED, SPLIT and RETIRE commands to the solver.
   A slot is free again only once the solver has executed its retirement.
 
 Commands leave in this priority: host retire, inactivity retire, split, seed.
+Waiting splits are placed lowest parent slot first.
 
 Configuration and status registers
 ----------------------------------
@@ -441,15 +445,17 @@ and unmapped addresses read 0 and ignore writes with OKAY.
    * - 0x020
      - SEED
      - WO
-     - [11:0] cx; [27:16] cy; pushes the seed queue (8 entries)
+     - [11:0] cx; [27:16] cy; pushes the seed queue (8 entries); reads 0
    * - 0x024
      - RETIRE
      - WO
-     - [6:0] slot; asks for a host retirement
+     - [6:0] slot; asks for a host retirement; a slot of 16*LANES or more is
+       ignored; reads 0
    * - 0x028
      - STATUS
      - RO
-     - [6:0] active slots; [16:8] event buffer level; [20:17] seed queue level;
+     - [6:0] active slots; [16:8] event buffer level, 0 to 259 (256 in the
+       macros, 3 in the output register); [20:17] seed queue level;
        [24] configuration loaded; [25] HOLD, closes held since the core reset
        (0, sticky)
    * - 0x02C
@@ -526,12 +532,12 @@ testbench. Its STATUS mask (0x011FFF7F) leaves bit 25 out, and the testbench
 checks HOLD against the rules above and the table of accesses after a reset
 (section "Clocks, resets and modes").
 
-ERROR responses (two cycles, as AHB-Lite requires) are given to any access of
-SEED, RETIRE, STATUS and ACTIVE* while the core is in reset (``core_rst_n``
-low, its synchronizer, or memory BIST running), and to a SEED write while the
-queue is full. A RETIRE write waits (``hreadyout`` low) while the previous
-host retirement has not yet reached the core. Configuration writes always
-complete with OKAY.
+ERROR responses (two cycles, as AHB-Lite requires) are given to any word
+access of SEED, RETIRE, STATUS and ACTIVE* while the core is in reset
+(``core_rst_n`` low, its synchronizer, or memory BIST running), and to a SEED
+write while the queue is full. A RETIRE write waits (``hreadyout`` low) while
+the previous host retirement has not yet reached the core. Configuration
+writes always complete with OKAY.
 
 Clocks, resets and modes
 ------------------------
@@ -642,8 +648,9 @@ March C- on every macro at once:
 ``up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)``, with
 all-zero and all-one words. Each wrapper compares its own addresses only (64
 for a bank, 128 for a register file). The status is ``done`` (cleared at
-start) and one sticky fail bit per macro, read through MBIST_STATUS. A core
-reset during a run ends it with ``done`` low.
+start and by a core reset) and one sticky fail bit per macro (cleared by a
+core reset), read through MBIST_STATUS. A core reset during a run ends it with
+``done`` low.
 
 Macro numbering in the fail vector (``4*LANES + 6`` bits, 14 at LANES = 2):
 bank ``b`` of lane ``l`` at ``4l + b``, the event buffer macros (entries
