@@ -1142,9 +1142,12 @@ register file. To run it through the TAP:
 #. Load MBIST_STATUS and shift out 15 bits. The first bit out is ``done``,
    and the next 14 are the fail bits of macros 0 to 13. Repeat until ``done``
    reads 1.
-#. The macros pass when ``done`` is 1 and every fail bit is 0. The fail bits
-   read 0 until ``done`` is seen in the ``tck`` domain, and each stays set
-   until the next run starts or a core reset.
+#. The macros pass when ``done`` is 1 and every fail bit is 0. The TAP
+   samples the fail bits at the first ``tck`` edge that sees ``done`` through
+   its synchronizer and reads ``done`` as 1 from the next edge, so a scan that
+   shows ``done`` always shows the run's fail bits. The fail bits read 0 while
+   ``done`` reads 0, and each stays set until the next run starts or a core
+   reset.
 
 .. list-table:: Macro numbers (specification, section "Memory BIST")
    :header-rows: 1

@@ -335,9 +335,16 @@ the hand-off register, clears its row flags and loads its origin and
 generation in the lane. At the match stage it also sets ``cnt = 0`` and
 ``last = newest``.
 
-The solver stalls an item whose slot is still inside its pipeline and
+The solver holds back an item whose slot is still inside its pipeline and
 accepts an item only when the update FIFO has room for every word that the
-items in flight may send, so its pipeline never stalls.
+items in flight may send, so its pipeline never stalls. A lane's batch is the
+exception: it may follow the slot's previous batch 32 or 36 cycles after that
+one was accepted, while it is in the last two stages. The follower reads the
+sums and position that its predecessor wrote at the start of its step. When
+the predecessor finishes, the follower takes its flow and residual, or is
+dropped when the predecessor retired the track or moved its origin, as the
+generation check would have dropped it. A command waiting for the slot is
+accepted ahead of a follower.
 
 Because pending changes follow solver completion, the event at which a
 re-base, seed or retirement takes effect depends on the solver's latency.
@@ -832,6 +839,10 @@ G2 and G0 follows G1 by more than 200 ps at every corner.
    * - Solver rate
      - 1 item per 5 cycles
      - two saturated lanes at the smallest batch need 1 in 16
+   * - One slot's batches
+     - 1 per 32 cycles
+     - a batch of 16 jobs at 2 cycles each; a follower is accepted 32 cycles
+       after its predecessor
    * - Event buffer
      - 256 events
      - absorbs 256 cycles of a burst at the heaviest load
