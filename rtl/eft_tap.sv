@@ -104,11 +104,13 @@ module eft_tap #(
   assign select_status = ir == IR_MBIST_STATUS;
 
   // BIST STATUS FROM THE CORE
-  // The fail bits rise and clear with done, so they are sampled once, at the first edge that sees the
-  // synchronized done, and held while it stays high. The status reads done one edge later, from
-  // done_seen, so a capture never pairs done with fail bits sampled before the run ended or after a
-  // core reset cleared them.
+  // The fail bits rise and clear with done, and a core reset can clear both while done is still on its
+  // way through the synchronizer. They are sampled once, at the first edge that sees the synchronized
+  // done, and done reads 1 only three edges later, once the synchronizer shows that done was still high
+  // an edge after that sample. A capture that shows done therefore shows the run's fail bits, and one
+  // that does not shows none.
   logic              done_sync;
+  logic [1:0]        done_age;
   logic              done_seen;
   logic [MACROS-1:0] fail_sample;
 
@@ -121,15 +123,21 @@ module eft_tap #(
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
+      done_age <= '0;
+      done_seen <= 1'b0;
+      fail_sample <= '0;
+    end else if (!done_sync) begin
+      done_age <= '0;
       done_seen <= 1'b0;
       fail_sample <= '0;
     end else begin
-      done_seen <= done_sync;
-      if (!done_sync) begin
-        fail_sample <= '0;
-      end else if (!done_seen) begin
+      if (done_age == 2'd0) begin
         fail_sample <= bist_fail;
       end
+      if (done_age != 2'd3) begin
+        done_age <= done_age + 2'd1;
+      end
+      done_seen <= done_age == 2'd3;
     end
   end
 
@@ -149,7 +157,7 @@ module eft_tap #(
       idcode_shift <= IDCODE_VALUE;
       bypass_shift <= 1'b0;
       run_shift <= bist_req;
-      status_shift <= {fail_sample, done_seen};
+      status_shift <= {fail_sample & {MACROS{done_seen}}, done_seen};
     end else if (state == SHIFT_DR) begin
       idcode_shift <= {tdi, idcode_shift[31:1]};
       bypass_shift <= tdi;

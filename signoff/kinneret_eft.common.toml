@@ -122,7 +122,7 @@ reason = "words held still from the request toggle until its acknowledgement, ca
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist.fail"]
-reason = "fail bits, which rise and clear with done: sampled once at the first tck edge that sees the synchronized done, held while it stays high and read only with the done of the edge after that sample"
+reason = "fail bits, which rise and clear with done: sampled once at the first tck edge that sees the synchronized done and held while it stays high; done reads 1 only once the synchronizer shows it still high an edge after that sample"
 
 [[allow]]
 what = "unread_input"
