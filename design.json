@@ -40,18 +40,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=hold",
-      "+test=hold_reset",
-      "+test=hold_hreset",
-      "+test=first_access +then=resets",
+      "+test=hold +then=hold_hreset",
+      "+test=hold_reset +then=mbist",
+      "+test=first_access +then=resets +shift_taken=537",
       "+test=workload",
-      "+test=stream",
+      "+test=stream +then=rate",
       "+test=hazard_random",
-      "+test=stall",
-      "+test=retire",
-      "+test=slots",
-      "+test=ahb",
-      "+test=mbist_fault +mbist_fault=u_solver.g_record[2].u_record.u_macro +mbist_stuck=1 +mbist_fail_bit=12"
+      "+test=stall +then=retire",
+      "+test=slots +then=follow",
+      "+test=resets +then=ahb",
+      "+test=mbist_fault +mbist_fault=u_solver.g_record[2].u_record.u_macro +mbist_stuck=1 +mbist_fail_bit=12",
+      "+test=mbist_fault +mbist_fault=g_lane[1].u_lane.g_bank[1].u_bank.u_macro +mbist_fail_bit=5 +then=mbist_capture",
+      "+test=mbist_fault +mbist_fault=u_solver.g_record[2].u_record.u_macro +mbist_fail_bit=12 +then=mbist_capture"
     ]
   },
   "spec": "doc/specification.rst",

@@ -907,8 +907,35 @@ def hazard_random():
     case.finish()
 
 
+# FOLLOWING BATCHES
+# One track in every lane on one patch, events back to back, so every lane is saturated and each
+# slot closes a batch every 32 cycles, 8 cycles before its previous batch has finished in the
+# solver. Sweeps give the fits a flow; runs of events on the centre pixel add nothing, so the
+# halved sums decay until the fit is singular and a batch's word carries the flow and residual of
+# the batch just before it.
+def follow():
+    case = Case('follow')
+    rng = random.Random(505)
+    case.configure(size=16, window=32, shift=4)
+    centre = (2000, 2000)
+    case.seeds([centre] * LANES)
+    origin = (centre[0] - 8, centre[1] - 8)
+    edge = Edge(rng)
+    ts = 0x02000000
+    for _ in range(4):
+        for _ in range(16 * rng.randint(3, 5)):
+            u, v = edge.pixel()
+            ts += 1
+            case.event(origin[0] + u, origin[1] + v, ts, 1)
+        for _ in range(16 * 28):
+            ts += 1
+            case.event(origin[0] + 7, origin[1] + 7, ts, 1)
+    assert case.stream_idles == 0
+    case.finish()
+
+
 def main():
-    for build in (workload, stream, hazard, stall, retire, random_case, slots_case, hazard_random):
+    for build in (workload, stream, hazard, stall, retire, random_case, slots_case, hazard_random, follow):
         build()
 
 

@@ -8,9 +8,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import eft_model as model
 import gen_cases
 
-CASES = ('workload', 'stream', 'hazard', 'stall', 'retire', 'random')
+CASES = ('workload', 'stream', 'hazard', 'stall', 'retire', 'random', 'follow')
 LOCKED_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), 'tests', 'cases')
-LOCKED_CASES = CASES + ('slots',)
+LOCKED_CASES = ('workload', 'stream', 'hazard', 'stall', 'retire', 'random', 'slots')
 
 
 def status_mask_differences(locked_lines, model_lines):

@@ -19,3 +19,11 @@ built = "build/flow/chain_order.tsv"
 committed = "handoff/spares.tsv"
 built = "build/flow/spares.tsv"
 
+
+# THROUGHPUT AT ONE PATCH
+# The workload's lane figure comes from tracks on many patches. The rate run loads one track per
+# lane on one patch at the smallest batch, where one slot closes a batch every 32 cycles, and
+# prints the same figure, so its lowest value over the runs is held to the same bar.
+[[goal]]
+figure = "bench_min_lane_updates_per_kcycle"
+min = 500
