@@ -377,6 +377,58 @@ accesses after a reset).
        request toggle to its acknowledgement and taken after the synchronized
        toggle. Its spare flop, ``spare_ahb_7_flop`` (``u_ahb.snap_bus[46]``),
        is a qualified crossing in the revision's sign-off configuration
-       (``kinneret_eft_close_hold``), with its written reason.
-     - signoff ``crossings`` on the revision; the seven-edge bound in
-       ``test=hold_hreset`` and ``test=first_access``
+       (``kinneret_eft_close_hold``), with its written reason. From release
+       1.4 it is ``u_ahb.snap_bus[46]`` in the RTL, inside the qualified
+       ``u_ahb.snap_bus`` crossing.
+     - signoff ``crossings``; the seven-edge bound in ``test=hold_hreset`` and
+       ``test=first_access``
+
+Slot turnaround and BIST status (release 1.4)
+---------------------------------------------
+
+These cases were found in release 1.3 at the rates of the specification's
+Sizes and rates section and in the memory BIST steps of the integration notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - One track per lane on one patch at BATCH.SIZE 16, every event hitting
+       it. Each lane closes that slot's batch every 32 cycles, but the solver
+       holds a slot from acceptance to its record write, 40 cycles. The
+       hand-off registers fill and the input falls to 16 events in 40 cycles
+       (0.45 at BATCH.SIZE 18). After an output stall each lane's second word
+       comes 40 cycles after its first.
+     - serious
+     - A lane's batch follows the slot's previous batch into the solver while
+       that one is in its last two stages, and takes its flow and residual
+       when it finishes, or is dropped when it retired or moved the track.
+       A waiting command goes first.
+     - ``test=rate`` (BATCH.SIZE 16 to 20 and 64, one and two tracks, output
+       stall), ``test=follow`` (words of following batches against the
+       model), goal ``bench_min_lane_updates_per_kcycle``
+   * - R2
+     - A failing BIST run whose MBIST_STATUS capture falls on the first tck
+       edge that sees ``done``: the fail bits were sampled behind the
+       synchronized ``done``, so the scan shows ``done`` 1 and no fail bit.
+     - serious
+     - The fail bits are sampled once, at that edge, and ``done`` reads 1
+       three edges later.
+     - ``test=mbist_capture`` (tck stopped as the run ends, capture at edges
+       1 to 4)
+   * - R3
+     - A core reset after a failing run, or while ``done`` is still in the
+       TAP's synchronizer, clears ``done`` and the fail bits. A capture in the
+       next edges showed ``done`` 1 with no fail bit.
+     - serious
+     - ``done`` reads 1 only once the synchronizer has shown it still high an
+       edge after the fail bits were sampled, and the fail bits are held
+       while it stays high. The crossing's waiver says so.
+     - ``test=mbist_capture`` (reset with tck stopped, and one or two edges
+       after ``done`` arrived, capture at edges 1 to 5)

@@ -1144,10 +1144,11 @@ register file. To run it through the TAP:
    reads 1.
 #. The macros pass when ``done`` is 1 and every fail bit is 0. The TAP
    samples the fail bits at the first ``tck`` edge that sees ``done`` through
-   its synchronizer and reads ``done`` as 1 from the next edge, so a scan that
-   shows ``done`` always shows the run's fail bits. The fail bits read 0 while
-   ``done`` reads 0, and each stays set until the next run starts or a core
-   reset.
+   its synchronizer and reads ``done`` as 1 three edges later, once the
+   synchronizer has shown ``done`` still high an edge after the sample. A scan
+   that shows ``done`` therefore always shows the run's fail bits, even when a
+   core reset clears the status meanwhile. The fail bits read 0 while ``done``
+   reads 0, and each stays set until the next run starts or a core reset.
 
 .. list-table:: Macro numbers (specification, section "Memory BIST")
    :header-rows: 1
