@@ -1,12 +1,13 @@
 # ECO STAGE
 # Every sign-off mode and capture are timed at both corners on the routed database, and what
-# misses is repaired at its endpoints, placed, routed and extracted again. On a layout that meets
-# every margin the outputs (FINAL_DB and the rest, named in the flow's rules) are copies of the
-# input. A later functional or metal-only change gives its own database or an edit script.
+# misses is repaired at its endpoints, placed, routed and extracted again. The edit script runs
+# first and is routed and extracted before anything is timed. On a layout that meets every margin
+# the outputs (FINAL_DB and the rest, named in the flow's rules) are those of the edit.
 ECO_INPUT_DB      ?= $(FLOW_RESULTS)/6_final.odb
 ECO_INPUT          = $(basename $(abspath $(ECO_INPUT_DB)))
 ECO_INPUT_DRC     ?= $(abspath $(FLOW_BUILD))/reports/asap7/kinneret_eft/base/5_route_drc.rpt
-ECO_EDIT_TCL      ?=
+# The edit that every layout takes before timing: a buffer on each scan input that has none.
+ECO_EDIT_TCL      ?= flow/eco_port_buffers.tcl
 # Capture is no sign-off mode, but its hold misses are repaired here like the others, so that the
 # test program needs no capture mask.
 ECO_MODES          = func shift mbist capture
