@@ -39,6 +39,10 @@ rest on the macros' typical-only views and fake layouts are estimates.
      - run 18
      - first release
 
+After release 1.3 the design carries the close-hold change in its RTL, with
+the solver's following batches and the TAP's status sampling mended, and is
+laid out afresh from it (run 48). No release has been made of that layout.
+
 The build commit is the commit to check out. The layout commit is the last
 one that changes what the layout build reads, so every later commit up to
 the build commit rebuilds the same routed DEF.
