@@ -456,6 +456,35 @@ runs that decided something are beside this file.
      - none
      - 0
      - 31,582
+   * - 48 layout of ``a1b3c78``
+     - ``a1b3c78`` (solver followers, first TAP change)
+     - routed with the ECO stage; sign-off slack, electrical and size passed
+     - +14.8
+     - 0
+     - +1.6 ps, every mode
+     - none
+     - 0
+     - not read
+   * - 48 layout of ``a1e0b11``
+     - ``a1e0b11`` (TAP done three edges after the sample)
+     - sign-off with ``--record`` stopped on electrical (``scan_in[2]``
+       without a port buffer)
+     - +20.0 (ECO stage)
+     - 0
+     - +6.3 ps func, +0.6 ps capture before its second round
+     - none
+     - 0
+     - not read
+   * - 48 layout of ``9fa63ae``
+     - ``9fa63ae`` (port buffers in the ECO stage)
+     - 20 sign-off checks passed, none failed, 12 not ended when the session
+       stopped; own checks all passed
+     - +20.0 (ECO stage)
+     - 0
+     - +3.1 ps capture, +6.9 ps func (ECO stage)
+     - none
+     - 0
+     - not read
 
 Area is placed cell area plus macro area. Run 04 came before the lane's second
 hand-off register (179 more flops a lane), which run 05 adds; its ten failing
