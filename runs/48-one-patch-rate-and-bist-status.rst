@@ -80,13 +80,13 @@ Sign-off of 9fa63ae
 stopped once the sign-off command was running, so that the own checks could
 run beside it (``make own-checks``, 15:24 UTC); the command went on alone.
 
-When this record was written (16:15 UTC) it had passed 20 checks, with
+When this record was written (16:27 UTC) it had passed 21 checks, with
 frozen and antenna not applicable and none failed: lock, design, bench
 (17 of 17, the twelve runs), coverage, rtl, equiv (6 of 6, synthesized and
 routed), structure, crossings (12 of 12), size, placement, macros, grid, lvs,
 power, ir, parasitics, corners, slack (63 of 63), electrical (19 of 19,
-``port_buffers`` among them) and rebuilt (3 of 3). Gatesim, mutants,
-routing, drc (41 of 107 windows read), clocks, sdc, constrained,
+``port_buffers`` among them), routing (6 of 6) and rebuilt (3 of 3).
+Gatesim, mutants, drc (51 of 107 windows read), clocks, sdc, constrained,
 exceptions, levels, faults, goals and record had not ended, and the session
 stopped before they could. The layout is therefore not signed off, the
 figures of ``runs/signoff.csv`` are still release 1.3's base, and the

@@ -477,7 +477,7 @@ runs that decided something are beside this file.
      - not read
    * - 48 layout of ``9fa63ae``
      - ``9fa63ae`` (port buffers in the ECO stage)
-     - 20 sign-off checks passed, none failed, 12 not ended when the session
+     - 21 sign-off checks passed, none failed, 11 not ended when the session
        stopped; own checks all passed
      - +20.0 (ECO stage)
      - 0
