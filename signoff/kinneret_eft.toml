@@ -1,6 +1,10 @@
 include = ["signoff/kinneret_eft.limits.toml", "signoff/power_sources.toml", "signoff/kinneret_eft.common.toml"]
 design = "design.json"
 
+# The constraint audit of the shift mode at the slow corner ran past the sign-off command's
+# 60-minute time-out in run 49, beside other runs; every tool gets twice the time.
+patience = 2
+
 [files]
 synth = "build/synth/kinneret_eft.v"
 def = "build/flow/final.def"
