@@ -64,7 +64,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_SDC_FILE           = $(FLOW_SDC)
 
 export SETUP_SLACK_MARGIN     = 0
-export HOLD_SLACK_MARGIN      = 5
+export HOLD_SLACK_MARGIN      = 2
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/route.tcl
