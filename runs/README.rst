@@ -485,6 +485,26 @@ runs that decided something are beside this file.
      - none
      - 0
      - not read
+   * - 49 record run of ``9fa63ae``
+     - ``066c665``
+     - sign-off with ``--record``: FAIL, cell area 17,663 um2 over the goal
+       of 17,600, and the shift audit past its time-out (clocks, sdc,
+       constrained, exceptions)
+     - +27.6
+     - 0
+     - +6.4 ps
+     - none
+     - 0
+     - 17,663
+   * - 50 layout of ``a644a86``
+     - ``a644a86`` (hold margin 2 ps)
+     - layout to GDS with the ECO stage; sign-off with ``--record``
+     - +15.4 (ECO stage)
+     - 0
+     - +3.5 ps func, +3.1 ps capture (ECO stage)
+     - none
+     - 0
+     - 17,597 (own check)
 
 Area is placed cell area plus macro area. Run 04 came before the lane's second
 hand-off register (179 more flops a lane), which run 05 adds; its ten failing
