@@ -41,7 +41,10 @@ rest on the macros' typical-only views and fake layouts are estimates.
 
 After release 1.3 the design carries the close-hold change in its RTL, with
 the solver's following batches and the TAP's status sampling mended, and is
-laid out afresh from it (run 48). No release has been made of that layout.
+laid out afresh from it (run 48). That layout failed the cell-area goal in
+its record run (run 49); the layout of ``a644a86``, whose flow repairs hold
+with a smaller margin before routing, is the current one (run 50). No
+release has been made of it.
 
 The build commit is the commit to check out. The layout commit is the last
 one that changes what the layout build reads, so every later commit up to

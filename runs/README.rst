@@ -498,13 +498,13 @@ runs that decided something are beside this file.
      - 17,663
    * - 50 layout of ``a644a86``
      - ``a644a86`` (hold margin 2 ps)
-     - layout to GDS with the ECO stage; sign-off with ``--record``
-     - +15.4 (ECO stage)
+     - sign-off with ``--record``: PASS, 29 checks
+     - +20.9
      - 0
-     - +3.5 ps func, +3.1 ps capture (ECO stage)
+     - +3.9 ps
      - none
      - 0
-     - 17,597 (own check)
+     - 17,597
 
 Area is placed cell area plus macro area. Run 04 came before the lane's second
 hand-off register (179 more flops a lane), which run 05 adds; its ten failing
