@@ -170,9 +170,10 @@ Maps
 .. image:: ir_shift.png
    :alt: shift static drop on VDD and VSS
 
-The pictures are release 1.2's, drawn by ``make ir-maps`` in the release run
-34's build from its ``ir`` check and ``make shift-ir``, on the layout of
-commit ``88d1f3c``. The upper picture is the functional case and the lower one the
+The pictures are drawn by ``make ir-maps`` in run 50's build from its
+``ir`` check and ``make shift-ir``, on the layout of commit ``a644a86``
+(2.11% VDD and 1.57% VSS in func, 0.57% and 0.61% in shift); the tables
+above this section are release 1.2's. The upper picture is the functional case and the lower one the
 shift case of ``make shift-ir``. North is up. Each pixel is about 0.68 um square and
 shows the largest drop among the cell supply pins inside it. The grid solver
 gives each macro one supply node, so a macro is drawn as its outline filled with
