@@ -729,9 +729,10 @@ At power-up we expect the following sequence:
 #. Release ``trst_n`` with ``tck`` idle, then ``core_rst_n`` and ``hresetn``
    in either order.
 #. ID and the configuration registers answer from the first ``hclk`` cycle
-   after ``hresetn`` rises. SEED, RETIRE, STATUS and ACTIVE* end in ERROR
-   until the crossings have left reset, a few ``hclk`` cycles after the later
-   of the two releases (interface note, section "AHB-Lite slave").
+   after ``hresetn`` rises. Word accesses of SEED, RETIRE, STATUS and ACTIVE*
+   end in ERROR until the crossings have left reset, a few ``hclk`` cycles
+   after the later of the two releases (interface note, section "AHB-Lite
+   slave").
 #. ``evt_ready`` rises once the configuration copy has reached the core
    (STATUS bit 24). The host then configures the block and writes seeds.
 
@@ -750,9 +751,10 @@ dropped and the configuration is sent to the core again.
      - every track, buffered event, open batch and waiting update word is
        lost
      - the register file keeps its values and sends them again
-     - ``evt_ready`` and ``upd_valid`` are low. SEED, RETIRE, STATUS and
-       ACTIVE* end in ERROR during the reset and for about 4 ``hclk`` cycles
-       after.
+     - ``evt_ready`` and ``upd_valid`` fall a few ``core_clk`` edges after
+       ``core_rst_n`` (interface note, sections "Event input" and "Track
+       updates"). Word accesses of SEED, RETIRE, STATUS and ACTIVE* end in
+       ERROR during the reset and for about 4 ``hclk`` cycles after.
    * - ``hresetn``
      - keeps its tracks, and takes the register file's reset values when
        they arrive

@@ -109,11 +109,12 @@ The slave answers with zero wait states except for the cases below. An access
 with ``hsel`` low, ``htrans`` IDLE or BUSY is ignored. ``hresetn`` is used in
 the hclk domain without a synchronizer, so a transfer whose address phase is
 in the first cycle after ``hresetn`` rises is served normally. For ID and the
-configuration registers that holds at once. SEED, RETIRE, STATUS and ACTIVE*
-need the crossings, which leave reset through a handshake, and end in ERROR
-for a few hclk edges after each reset. The specification gives, for each
-reset, the edges at which they end in ERROR and what STATUS reads next
-(section "Clocks, resets and modes", table "Accesses after a reset ends").
+configuration registers that holds at once. Word accesses of SEED, RETIRE,
+STATUS and ACTIVE* need the crossings, which leave reset through a handshake,
+and end in ERROR for a few hclk edges after each reset. The specification
+gives, for each reset, the edges at which they end in ERROR and what STATUS
+reads next (section "Clocks, resets and modes", table "Accesses after a reset
+ends").
 
 Where requests meet
 -------------------
@@ -125,8 +126,8 @@ Where requests meet
      - Outcome
    * - SEED write with the seed queue full
      - ERROR; the seed is not stored
-   * - SEED, RETIRE, STATUS or ACTIVE* access while the core is in reset or
-       runs BIST
+   * - SEED, RETIRE, STATUS or ACTIVE* word access while the core is in
+       reset or runs BIST
      - ERROR; a SEED or RETIRE write has no effect
    * - Configuration write while the core is in reset
      - OKAY; the value is in force once the core leaves reset

@@ -589,16 +589,16 @@ Clocks, resets and modes
 The crossings leave reset through a four-phase handshake: either reset holds
 the core side, which raises a request; the hclk side resets its own side and
 acknowledges; the core side is released only after an acknowledgement of a
-request raised during this reset. Accesses that need the core end in ERROR
-until the hclk side has seen the core side released. They end in ERROR at the
-first two hclk rising edges after the core_clk edge that releases the core
-side and complete from the third. STATUS then reads 0 in every field for three
-edges, until the first snapshot arrives. ``cfg_loaded`` (STATUS bit 24) also
-falls after ``hresetn`` alone, until the reset values have arrived. As the
-core enters reset (``core_rst_n`` or the start of a BIST run), the snapshot
-in flight can be replaced by its reset value before the hclk side is reset,
-so the last STATUS reads that complete before the ERROR responses can read 0
-in every field, HOLD included.
+request raised during this reset. Word accesses that need the core end in
+ERROR until the hclk side has seen the core side released. They end in ERROR
+at the first two hclk rising edges after the core_clk edge that releases the
+core side and complete from the third. STATUS then reads 0 in every field for
+three edges, until the first snapshot arrives. ``cfg_loaded`` (STATUS bit 24)
+also falls after ``hresetn`` alone, until the reset values have arrived. As
+the core enters reset (``core_rst_n`` or the start of a BIST run), the
+snapshot in flight can be replaced by its reset value before the hclk side is
+reset, so the last STATUS reads that complete before the ERROR responses can
+read 0 in every field, HOLD included.
 
 .. list-table:: Accesses after a reset ends
    :header-rows: 1
@@ -635,9 +635,10 @@ queue empties, pending handshakes are dropped and the configuration copy is
 sent again. After ``hresetn`` alone the register file returns to its reset
 values, and these values are sent to the core. After ``core_rst_n`` alone the
 register file keeps its values and sends them again. While the core is in
-reset every track is lost, ``evt_ready`` and ``upd_valid`` are low and the
-accesses listed above end in ERROR. With ``test_mode`` high both functional
-resets are held inactive.
+reset every track is lost, ``evt_ready`` and ``upd_valid`` are low from the
+edge that the interface note gives (sections "Event input" and "Track
+updates"), and word accesses of the registers listed above end in ERROR.
+With ``test_mode`` high both functional resets are held inactive.
 
 Memory BIST
 -----------
