@@ -36,7 +36,7 @@
     "top": "eft_tb",
     "files": ["tb/eft_tb.sv"],
     "inc": [],
-    "data": ["tests/model_cases"],
+    "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [

@@ -1,4 +1,7 @@
+import contextlib
+import io
 import os
+import shutil
 import sys
 import tempfile
 import unittest
@@ -9,26 +12,33 @@ import eft_model as model
 import gen_cases
 
 CASES = ('workload', 'stream', 'hazard', 'stall', 'retire', 'random', 'follow')
-LOCKED_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), 'tests', 'cases')
-LOCKED_CASES = ('workload', 'stream', 'hazard', 'stall', 'retire', 'random', 'slots')
+CASE_FILES = ('.stim.hex', '.expect.hex')
 
 
-def status_mask_differences(locked_lines, model_lines):
-    """Lines where the model's cases differ from the locked ones other than by the STATUS mask.
-
-    The locked cases read STATUS bit 25 as reserved and 0. The model leaves it out of the mask
-    (0x031FFF7F becomes 0x011FFF7F) and changes nothing else.
-    """
+def case_differences(generated, stored):
+    """Case files that differ between two folders, byte for byte, or stand in one alone."""
+    def names(directory):
+        return {name for name in os.listdir(directory) if name.endswith(CASE_FILES)}
     faults = []
-    if len(locked_lines) != len(model_lines):
-        faults.append(f'{len(locked_lines)} lines against {len(model_lines)}')
-    for number, (locked, current) in enumerate(zip(locked_lines, model_lines), 1):
-        if locked == current:
+    for name in sorted(names(generated) | names(stored)):
+        paths = [os.path.join(directory, name) for directory in (generated, stored)]
+        if not all(os.path.exists(path) for path in paths):
+            faults.append(f'{name}: in one folder only')
             continue
-        status_read = locked.startswith('0300000028') and locked.replace('031fff7f', '011fff7f', 1) == current
-        if not status_read:
-            faults.append(f'line {number}')
+        with open(paths[0], 'rb') as fresh, open(paths[1], 'rb') as kept:
+            if fresh.read() != kept.read():
+                faults.append(f'{name}: differs')
     return faults
+
+
+def generate_all(directory):
+    saved = gen_cases.CASE_DIR
+    gen_cases.CASE_DIR = directory
+    try:
+        with contextlib.redirect_stdout(io.StringIO()):
+            gen_cases.main()
+    finally:
+        gen_cases.CASE_DIR = saved
 
 
 def seeded(centres, **registers):
@@ -185,40 +195,30 @@ class VectorTests(unittest.TestCase):
         self.assertEqual(model.check_updates(expected, observed), [])
         self.assertTrue(model.check_updates(expected, list(reversed(expected))))
 
-    def test_locked_cases_differ_in_status_mask_only(self):
-        for name in LOCKED_CASES:
-            for kind in ('stim', 'expect'):
-                with self.subTest(case=name, kind=kind):
-                    with open(os.path.join(LOCKED_DIR, f'{name}.{kind}.hex')) as locked, \
-                            open(self.case_path(name, kind)) as current:
-                        self.assertEqual(status_mask_differences(locked.readlines(), current.readlines()), [])
-
-    def test_status_mask_comparison_rejects_other_changes(self):
-        with open(os.path.join(LOCKED_DIR, 'hazard.stim.hex')) as handle:
-            locked = handle.readlines()
-        with open(self.case_path('hazard', 'stim')) as handle:
-            current = handle.readlines()
-        status = next(number for number, line in enumerate(current) if line.startswith('0300000028'))
-        changed = list(current)
-        changed[status] = changed[status].replace('011fff7f', '001fff7f')
-        self.assertEqual(len(status_mask_differences(locked, changed)), 1)
-        changed = list(current)
-        changed[status + 1] = changed[status + 1][:-2] + ('0' if changed[status + 1][-2] != '0' else '1') + '\n'
-        self.assertEqual(len(status_mask_differences(locked, changed)), 1)
-        self.assertTrue(status_mask_differences(locked, current[:-1]))
-
-    def test_generation_is_repeatable(self):
-        saved = gen_cases.CASE_DIR
+    def test_generation_gives_the_stored_cases(self):
+        # Every case in tests/cases, the locked ones among them, is what the generator writes.
         with tempfile.TemporaryDirectory() as directory:
-            gen_cases.CASE_DIR = directory
-            try:
-                gen_cases.hazard()
-            finally:
-                gen_cases.CASE_DIR = saved
-            for kind in ('stim', 'expect'):
-                with open(os.path.join(directory, f'hazard.{kind}.hex')) as fresh, \
-                        open(self.case_path('hazard', kind)) as stored:
-                    self.assertEqual(fresh.read(), stored.read())
+            generate_all(directory)
+            self.assertEqual(case_differences(directory, gen_cases.CASE_DIR), [])
+
+    def test_case_comparison_rejects_changes(self):
+        with tempfile.TemporaryDirectory() as directory:
+            for name in ('hazard.stim.hex', 'hazard.expect.hex'):
+                shutil.copy(os.path.join(gen_cases.CASE_DIR, name), directory)
+            reference = os.path.join(directory, 'reference')
+            os.mkdir(reference)
+            for name in ('hazard.stim.hex', 'hazard.expect.hex'):
+                shutil.copy(os.path.join(gen_cases.CASE_DIR, name), reference)
+            self.assertEqual(case_differences(directory, reference), [])
+            with open(os.path.join(directory, 'hazard.stim.hex')) as handle:
+                lines = handle.readlines()
+            status = next(number for number, line in enumerate(lines) if line.startswith('0300000028'))
+            lines[status] = lines[status].replace('011fff7f', '031fff7f')
+            with open(os.path.join(directory, 'hazard.stim.hex'), 'w') as handle:
+                handle.writelines(lines)
+            self.assertEqual(case_differences(directory, reference), ['hazard.stim.hex: differs'])
+            os.remove(os.path.join(reference, 'hazard.expect.hex'))
+            self.assertEqual(len(case_differences(directory, reference)), 2)
 
 
 if __name__ == '__main__':
