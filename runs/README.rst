@@ -505,6 +505,16 @@ runs that decided something are beside this file.
      - none
      - 0
      - 17,597
+   * - 51 locked cases
+     - ``2b595c4``, development build (layout of ``a644a86``)
+     - lock, design, bench, coverage and mutants on the locked cases, all
+       passed
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not run
+     - not read
 
 Area is placed cell area plus macro area. Run 04 came before the lane's second
 hand-off register (179 more flops a lane), which run 05 adds; its ten failing
