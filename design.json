@@ -40,7 +40,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=hold +then=hold_hreset",
+      "+test=hold +then=hold_hreset,rebase_follower,busy_reset",
       "+test=hold_reset +then=mbist",
       "+test=first_access +then=resets +shift_taken=537",
       "+test=workload",
