@@ -515,6 +515,16 @@ runs that decided something are beside this file.
      - none
      - not run
      - not read
+   * - 53 follower drop and busy reset
+     - ``67f242c``, development build (layout of ``a644a86``)
+     - lock, design, bench, coverage, mutants (30 of 30, 18 of 20) and
+       gatesim, all passed
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not run
+     - not read
 
 Area is placed cell area plus macro area. Run 04 came before the lane's second
 hand-off register (179 more flops a lane), which run 05 adds; its ten failing
