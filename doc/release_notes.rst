@@ -18,6 +18,12 @@ rest on the macros' typical-only views and fake layouts are estimates.
      - Layout
      - Release run
      - Change
+   * - 1.4
+     - ``2b595c4``
+     - ``a644a86``
+     - run 52
+     - HOLD in the RTL, one slot's batches every 32 cycles, MBIST_STATUS
+       read with its own run's fail bits
    * - 1.3
      - ``54a36e7``
      - base of ``b6479d2``, close-hold revision on V1 to V5 and M2 to M6
@@ -39,12 +45,6 @@ rest on the macros' typical-only views and fake layouts are estimates.
      - run 18
      - first release
 
-After release 1.3 the design carries the close-hold change in its RTL, with
-the solver's following batches and the TAP's status sampling mended, and is
-laid out afresh from it (run 48). That layout failed the cell-area goal in
-its record run (run 49); the layout of ``a644a86``, whose flow repairs hold
-with a smaller margin before routing, is the current one (run 50). No
-release has been made of it.
 
 The build commit is the commit to check out. The layout commit is the last
 one that changes what the layout build reads, so every later commit up to
@@ -58,63 +58,76 @@ the build commit rebuilds the same routed DEF.
      - 1.1 (run 28)
      - 1.2 (run 36)
      - 1.3 (run 46)
+     - 1.4 (run 52)
    * - Worst setup, every mode and corner
      - +35.4 ps
      - +29.0 ps
      - +32.8 ps
      - +32.8 ps
+     - +20.9 ps
    * - Worst hold, every mode and corner
      - +3.4 ps
      - +6.0 ps
      - +5.4 ps
      - +5.4 ps
+     - +3.9 ps
    * - Power at SS, workload run (estimate)
      - 141.2 mW
      - 128.2 mW
      - 128.6 mW
      - 128.6 mW
+     - 128.8 mW
    * - Cell area, placed and routed
      - 18,453.8 um2
      - 17,264.5 um2
      - 17,447.8 um2
      - 17,447.8 um2
+     - 17,597.3 um2
    * - Synthesized cells
      - 105,256
      - 92,214
      - 92,214
      - 92,228 (patched RTL)
+     - 92,711
    * - Static IR drop, func, VDD and VSS (estimate)
      - 2.25%, 1.92%
      - 2.14%, 1.61%
      - 2.14%, 1.61%
      - 2.14%, 1.61%
+     - 2.11%, 1.57%
    * - Static IR drop, shift, VDD and VSS (estimate)
      - 0.45%, 0.49%
      - 0.49%, 0.44%
      - 0.51%, 0.44%
      - 0.51%, 0.44%
+     - 0.57%, 0.61%
    * - core_clk skew, SS and FF
      - 32.4 ps, 33.6 ps
      - 43.5 ps, 34.1 ps
      - 48.6 ps, 33.0 ps
      - 48.6 ps, 32.5 ps
+     - 38.9 ps, 36.8 ps
    * - Hold-buffer area, func and shift
      - 1.92%, 1.76%
      - 2.35%, 2.20%
      - 2.19%, 2.01%
      - 2.19%, 2.01%
+     - 2.59%, 2.15%
    * - SLVT share of logic cells
      - 3.8%
      - 3.4%
      - 3.5%
      - 3.5%
+     - 4.0%
    * - Scan chains
      - 16 of 1,541 to 1,542
      - 16 of 1,541 to 1,542
      - 16 of 1,551 to 1,552
      - 16 of 1,551 to 1,552
+     - 16 of 1,551 to 1,552
    * - Capture mask
      - nine hold misses (run 15)
+     - empty
      - empty
      - empty
      - empty
@@ -123,12 +136,58 @@ the build commit rebuilds the same routed DEF.
      - 32 of 32
      - 37 of 37
      - 38 of 38
+     - 37 of 37
 
 Coverage (99.64% of lines, 97.20% of branches) and the default draw of
 mutants (30 of 30, 18 of 20 in control logic, survivors 94 and 95 argued in
 run 12) are the same in releases 1.0 to 1.2, whose RTL has not changed since
 commit ``26914cf``. Release 1.3's revision reaches 99.52% and 97.06% with
 its design bench alone, and the same 30 of 30 and 18 of 20 (run 46).
+Release 1.4 reaches 99.65% and 97.15%, and 30 of 30 and 17 of 20 (survivors
+94, 101 and 102).
+
+Release 1.4
+-----------
+
+Release 1.4 is laid out afresh from RTL that carries three changes. The
+HOLD status bit of release 1.3's metal-only revision is part of the RTL,
+the testbench and the model. The solver accepts a lane's next batch of a
+slot while the slot's previous batch is in its last two stages, so one slot
+takes a batch every 32 cycles, and at one track per lane on one patch at
+BATCH.SIZE 16 the block takes one event every two cycles (release 1.3 took
+16 in 40). MBIST_STATUS reads ``done`` only with the fail bits of the same
+run, also when a core reset clears them while ``done`` crosses into
+``tck``.
+
+- The layout is that of ``a644a86``, whose flow repairs hold with a 2 ps
+  margin before routing. The first layout of these changes (``9fa63ae``)
+  failed the cell-area goal by 63 um2 (run 49). The cell area is now 2.7
+  um2 under its goal.
+- The outline, pins, macros and M7 bands are release 1.0's, and the
+  hand-off check compares the abstract with release 1.0's (37 of 37).
+- The design bench runs the locked cases in ``tests/cases`` (run 51).
+- The shift mode's constraint audit at SS takes about 90 minutes, so the
+  sign-off configuration doubles the command's time-outs.
+
+Power at SS on the workload run is 128.8 mW, of which the macros draw 99.7
+(estimate). Release run 52 was ``make release`` from a clean clone of
+``2b595c4`` with an empty build folder. It ended in SIGNOFF PASS under the
+release bars with 30 checks passed (the lock check among them) and four not
+applicable (frozen, antenna, levels, faults). Every figure lay within 2% of
+``runs/signoff.csv`` (the record of run 50, whose routed DEF is byte for
+byte this one). Every own check with its bad case, the worst-path tables
+and the IR maps passed after it in the same build.
+
+What stays open in release 1.4:
+
+- The kit deck ran on the sign-off's default draw of windows only (107 of
+  532). The further draws that covered 95.7% of release 1.3's die were not
+  run on this layout.
+- Control mutants 94, 101 and 102 survive its design bench. Later commits
+  add a test that catches 101 and argue 102 (run 53).
+- There is no metal-only revision of this layout.
+
+To rebuild it: ``git checkout 2b595c4 && make release``.
 
 Release 1.3
 -----------
@@ -156,7 +215,7 @@ so the base's RTL, scripts and masks stay those of release 1.2.
   (``eco/close_hold/spares_barred.tsv``), after an M2 end-of-line conflict at
   its flop that three reroutes could not clear (run 32).
 
-The build now signs off both layouts. ``make signoff`` and ``make release``
+The build of release 1.3 signs off both layouts. ``make signoff`` and ``make release``
 build the base and sign it off with ``signoff/kinneret_eft.toml`` (output in
 ``build/signoff-full``) followed by its own checks. Beside it they run ``make
 eco-metal ECO_NAME=close_hold`` on that base and sign the revision off with

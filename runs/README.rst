@@ -515,6 +515,16 @@ runs that decided something are beside this file.
      - none
      - not run
      - not read
+   * - 52 release 1.4
+     - ``2b595c4``, layout of ``a644a86``
+     - clean build and full sign-off under the release bars, SIGNOFF PASS;
+       own checks all passed
+     - +20.9
+     - 0
+     - +3.9 ps, every mode
+     - none
+     - 0
+     - 17,597
    * - 53 follower drop and busy reset
      - ``67f242c``, development build (layout of ``a644a86``)
      - lock, design, bench, coverage, mutants (30 of 30, 18 of 20) and
