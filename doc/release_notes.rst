@@ -180,9 +180,10 @@ and the IR maps passed after it in the same build.
 
 What stays open in release 1.4:
 
-- The kit deck ran on the sign-off's default draw of windows only (107 of
-  532). The further draws that covered 95.7% of release 1.3's die were not
-  run on this layout.
+- The release run's kit deck read the default draw of windows only (107 of
+  532). Four more draws on this layout in the development build found no
+  judged marker (run 54), which makes about 67.5% of the die, short of the
+  95% that release 1.3's fourteen draws reached.
 - Control mutants 94, 101 and 102 survive its design bench. Later commits
   add a test that catches 101 and argue 102 (run 53).
 - There is no metal-only revision of this layout.

@@ -34,4 +34,5 @@ trial and run 53 ran beside it.
 Release 1.4 is signed off by this run at build commit ``2b595c4``. The
 design bench of release 1.4 is that of ``2b595c4``. The tests of run 53
 came after it and leave the layout and the figures of this run unchanged.
-The kit deck's draws beyond the default one were not run on this layout.
+Four DRC draws beyond the default one ran afterwards in the development
+build (run 54).

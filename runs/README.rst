@@ -535,6 +535,15 @@ runs that decided something are beside this file.
      - none
      - not run
      - not read
+   * - 54 DRC draws
+     - ``e9b9a4a``, development build (layout of ``a644a86``)
+     - deck, seeds 23 and 101 to 103 beside run 50's default draw
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - no judged marker in 5 draws, 67.5% of the die
+     - not read
 
 Area is placed cell area plus macro area. Run 04 came before the lane's second
 hand-off register (179 more flops a lane), which run 05 adds; its ten failing
